@@ -95,9 +95,13 @@ misses a target, and moderate otherwise.
      - Adding the specified macro power to the Liberty power makes each register file draw 7.7 mW, and one thin M5
        strap across a column then takes a quarter of the IR budget.
      - serious
-     - The IR run takes the macros' Liberty power and adds nothing. An own check confirms each macro's power there is
-       at least its specified figure. M5 and M6 straps are denser over the register files.
-     - ``signoff`` ir, own macro power check. Not run yet
+     - The IR run takes the macros' Liberty power. An own check confirms each macro's power there is at least its
+       specified figure. M5 and M6 straps are denser over the register files. The power run on run r08's layout
+       gave each register file 6.2 mW from Liberty, as expected, but each replay SRAM only 3.15 mW, under its 4 mW;
+       so 0.9 mW is added to each replay SRAM (``power.macro_mw`` in signoff/fpk.toml) and nothing to the register
+       files.
+     - ``signoff`` power on run r08 (figures above); ``signoff`` ir and scripts/macro_power.py with the added power
+       on run r09
    * - DR-12
      - With ``test_mode`` as its test enable, the aclk gate passes every lclk pulse in capture while timing assumes
        1777.8 ps.

@@ -167,6 +167,11 @@ foreach {iterm root_name} $detached {
   puts [format "%s/%s on %s, fed like %s %.1f um away" [$inst getName] [[$iterm getMTerm] getName] [$net getName] \
     [$best getName] [expr {$best_distance / double($dbu)}]]
 }
+# SCAN ORDER
+# Each chain is reordered so that flops on one leaf net follow each other (see scan_reorder.tcl). On r08's tree
+# 1,775 of the 14,681 links then crossed leaves, and hold repair needed 4,108 cells against 9,628 without it.
+source flow/scan_reorder.tcl
+
 global_connect
 detailed_placement
 
@@ -192,7 +197,12 @@ foreach corner $corners {
 
 # TIMING REPAIR
 repair_timing -setup -setup_margin 10 -repair_tns 10
+# Hold misses are mostly scan-input links between neighbouring flops on differently gated branches. The kit's
+# delay cells (HB1xp67 to HB4xp67, barred by the platform's *xp* pattern) give each link its delay in one small
+# cell where r08 strung buffers (10,747 of them, 4 points of utilization), so they are allowed for hold repair only.
+unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 repair_timing -hold -hold_margin 10 -max_buffer_percent 20
+set_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
 # LEGALIZATION
 detailed_placement

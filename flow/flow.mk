@@ -121,7 +121,7 @@ flow-clean:
 cts: $(FLOW_BUILD)/7_cts.odb
 groute: $(FLOW_BUILD)/8_groute.odb
 
-STAGE_INPUTS_cts = $(FLOW_BUILD)/6_place.odb flow/corners.tcl flow/cts.tcl flow/clock_align.tcl constraints/func.sdc constraints/environment.sdc
+STAGE_INPUTS_cts = $(FLOW_BUILD)/6_place.odb flow/corners.tcl flow/cts.tcl flow/clock_align.tcl flow/scan_reorder.tcl constraints/func.sdc constraints/environment.sdc
 STAGE_INPUTS_groute = $(FLOW_BUILD)/7_cts.odb flow/corners.tcl flow/global_route.tcl constraints/func.sdc constraints/environment.sdc
 $(FLOW_BUILD)/inputs/cts: $(FLOW_BUILD)/6_place.odb
 $(FLOW_BUILD)/inputs/groute: $(FLOW_BUILD)/7_cts.odb
@@ -131,8 +131,13 @@ CORNER_LIBS = $(foreach corner,SS FF,$(foreach vt,LVT RVT SLVT,$(FLOW_BUILD)/lib
 $(FLOW_BUILD)/7_cts.odb: $(FLOW_BUILD)/inputs/cts $(CORNER_LIBS)
 	$(OPENROAD) -log $(FLOW_BUILD)/7_cts.log flow/cts.tcl
 
+# The repair on global routes (see global_route.tcl) made no progress in 10 minutes on r08, so make leaves it out
+# unless this is set to 0 on its command line.
+FLOW_SKIP_ROUTE_REPAIR ?= 1
+
 $(FLOW_BUILD)/8_groute.odb: $(FLOW_BUILD)/inputs/groute $(CORNER_LIBS)
-	FLOW_REPORT=$(FLOW_BUILD)/8_groute.congestion.rpt $(OPENROAD) -log $(FLOW_BUILD)/8_groute.log flow/global_route.tcl
+	$(if $(filter 1,$(FLOW_SKIP_ROUTE_REPAIR)),FLOW_SKIP_ROUTE_REPAIR=1,env -u FLOW_SKIP_ROUTE_REPAIR) \
+	  FLOW_REPORT=$(FLOW_BUILD)/8_groute.congestion.rpt $(OPENROAD) -log $(FLOW_BUILD)/8_groute.log flow/global_route.tcl
 
 # DETAILED ROUTE AND FINISH
 .PHONY: route final

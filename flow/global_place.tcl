@@ -9,25 +9,44 @@ read_sdc constraints/func.sdc
 # PACKER SPREAD
 # The packer's window and slot multiplexer draw more wire per cell than the rest of the block. At the uniform
 # density they packed into the corner west of the replay pair and overflowed the global router by 42,000
-# (3 iterations), so that corner and the band below the pair take fewer cells. The detailed placer and the
-# tree builder treat any blockage as hard, so these exist during global placement only.
+# (3 iterations), so that side takes fewer cells. r08 capped the corner from 42 um below the pair upwards only,
+# and the cells that it pushed south met the fabric receive stage below it (38,557 overflow at global route, on
+# the west edge between 83 and 123 um). The cap now runs from just above the elastic buffer to the north edge,
+# so the packer spreads east under the pair instead, and the elastic buffer's lane channels take fewer cells
+# too, since the register files' data pins open into them. The detailed placer and the tree builder treat any
+# blockage as hard, so these exist during global placement only.
 set block [ord::get_db_block]
-set replay {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "fakeram7_256x256"} {
-    lappend replay [$inst getBBox]
+proc macro_boxes {master} {
+  set boxes {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      lappend boxes [$inst getBBox]
+    }
   }
+  return $boxes
 }
-set ram_left [ord::dbu_to_microns [tcl::mathfunc::min {*}[lmap box $replay {$box xMin}]]]
-set ram_right [ord::dbu_to_microns [tcl::mathfunc::max {*}[lmap box $replay {$box xMax}]]]
-set ram_bottom [ord::dbu_to_microns [tcl::mathfunc::min {*}[lmap box $replay {$box yMin}]]]
+proc edge {boxes side} {
+  set values [lmap box $boxes {$box $side}]
+  set value [expr {[string match *Min $side] ? [tcl::mathfunc::min {*}$values] : [tcl::mathfunc::max {*}$values]}]
+  return [ord::dbu_to_microns $value]
+}
+set replay [macro_boxes fakeram7_256x256]
+set ram_left [edge $replay xMin]
+set ram_right [edge $replay xMax]
+set ram_bottom [edge $replay yMin]
+set files [macro_boxes fakeregfile_64x64]
+set ebuf_left [edge $files xMin]
+set ebuf_right [edge $files xMax]
+set ebuf_top [edge $files yMax]
 set core [$block getCoreArea]
 set core_left [ord::dbu_to_microns [$core xMin]]
+set core_bottom [ord::dbu_to_microns [$core yMin]]
 set core_top [ord::dbu_to_microns [$core yMax]]
 set spread [list \
-  [create_blockage -region [list $core_left [expr {$ram_bottom - 42.0}] [expr {$ram_left - 0.5}] $core_top] -max_density 40] \
+  [create_blockage -region [list $core_left [expr {$ebuf_top + 2.0}] [expr {$ram_left - 0.5}] $core_top] -max_density 40] \
   [create_blockage -region [list [expr {$ram_left - 0.5}] [expr {$ram_bottom - 62.0}] $ram_right [expr {$ram_bottom - 2.0}]] \
-    -max_density 55]]
+    -max_density 55] \
+  [create_blockage -region [list $ebuf_left $core_bottom $ebuf_right [expr {$ebuf_top + 2.0}]] -max_density 30]]
 
 global_placement -density 0.60 -routability_driven
 

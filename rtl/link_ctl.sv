@@ -268,11 +268,16 @@ module link_ctl
 
   assign idle_enough = idle_count[15:1] == '0;
 
+  // The counter is written on every cycle, holding at zero by an explicit write, so that synthesis infers no clock
+  // gate for it: a gate's enable would carry the late fab_tx_valid to a clock-gating check that sits on the
+  // ungated tree, ahead of the registers that the port budget is measured from.
   always_ff @(posedge clock) begin
     if (reset || mode != ACTIVE || !idle) begin
       idle_count <= standby_idle_cycles;
     end else if (idle_count != '0) begin
       idle_count <= idle_count - 16'd1;
+    end else begin
+      idle_count <= '0;
     end
   end
 

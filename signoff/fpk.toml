@@ -4,12 +4,14 @@ patience = 4
 
 [vars]
 database = "build/flow/6_final.odb"
+stream = "build/flow/6_final.gds"
+netlist = "build/flow/1_synth.v"
 power_test = "workload"
 
 [files]
-synth = "build/flow/1_synth.v"
+synth = "$netlist"
 odb = "$database"
-gds = "build/flow/6_final.gds"
+gds = "$stream"
 
 # MODES
 [[mode]]
@@ -44,6 +46,10 @@ reason = "the flops are swapped for scan flops and stitched into 16 chains after
 [power]
 mode = "func"
 workload = "test=$power_test"
+# Each replay SRAM's Liberty power at the workload was 3.15 mW in run r08's power run, under the 4 mW that the
+# IR budget takes for it, so 0.9 mW is added to each; the register files' Liberty power (6.2 mW each) already
+# exceeds their 1.5 mW.
+macro_mw.fakeram7_256x256 = 0.9
 # The SoC reaches the block through its flip-chip bumps, 43.2 um apart in both directions with VDD and VSS
 # alternating, each landing on one M9 strap of its rail.
 sources.VDD = [["M9", 9.36, 24.5], ["M9", 52.56, 24.5], ["M9", 95.76, 24.5], ["M9", 138.96, 24.5], ["M9", 9.36, 67.7], ["M9", 52.56, 67.7], ["M9", 95.76, 67.7], ["M9", 138.96, 67.7], ["M9", 9.36, 110.9], ["M9", 52.56, 110.9], ["M9", 95.76, 110.9], ["M9", 138.96, 110.9], ["M9", 9.36, 154.1], ["M9", 52.56, 154.1], ["M9", 95.76, 154.1], ["M9", 138.96, 154.1], ["M9", 9.36, 197.3], ["M9", 52.56, 197.3], ["M9", 95.76, 197.3], ["M9", 138.96, 197.3], ["M9", 9.36, 240.5], ["M9", 52.56, 240.5], ["M9", 95.76, 240.5], ["M9", 138.96, 240.5]]
