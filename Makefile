@@ -76,8 +76,9 @@ signoff: $(FINAL_DB) $(FLOW_BUILD)/6_final.gds
 
 own-signoff:
 	@status=0; \
-	for corner in slow fast; do \
-	  CLOCK_DB=$(FINAL_DB) CLOCK_CORNER=$$corner CLOCK_SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef FLOW_BUILD=$(FLOW_BUILD) \
+	for pair in slow:SS fast:FF; do \
+	  corner=$${pair%%:*}; \
+	  CLOCK_DB=$(FINAL_DB) CLOCK_CORNER=$$corner CLOCK_SPEF=$(SIGNOFF_OUT)/parasitics/$${pair##*:}.spef FLOW_BUILD=$(FLOW_BUILD) \
 	    FLOW_THREADS=$(FLOW_THREADS) openroad -no_init -no_splash -exit scripts/clock_report.tcl \
 	    > $(BUILD)/clock_$$corner.log 2>&1 || status=1; \
 	  grep -E "^clock_|corner|unclocked" $(BUILD)/clock_$$corner.log || { echo "clock report $$corner: no figures"; status=1; }; \

@@ -640,6 +640,11 @@ and ``csr_axi`` in the south-west near its pins.
      - Two face-to-face pairs of columns, two register files (56 um) high, south part between the front end and the
        unpacker
 
+During global placement only, partial blockages thin the cells where the wiring is densest: 40% over the west
+part from just above the elastic buffer to the north edge (west of the replay pair), 55% in a band under the pair,
+and 30% over the elastic buffer's columns and lane channels. They are deleted before detailed placement, which
+takes any blockage as hard. With them the placed design's congestion estimate fell from 44,067 to 2,714 (run r09).
+
 The replay pair is 86.5 um wide and sits west of the PHY pins to keep the east edge free for them. The replay
 control fills the channel between the two macros, and in each register-file pair the write and read logic fills the
 channel. A standard-cell row narrower than 14 um beside a macro gets no tap cell. Macros therefore stand flush with a
@@ -685,8 +690,9 @@ Signals and clocks route on M1 to M7. The grid uses M1 and M2 rails along the ro
 M8 and M9 that carries the block's supply pins. The macros' supply pins are M4 stripes, reached by the M5 straps. The
 straps are denser over the register files, whose two clock pins draw several milliwatts each. The static IR-drop
 limit is 3% per rail (18.9 mV at 0.63 V), with at least 4 mW per replay macro and 1.5 mW per register file. The kit's
-Liberty already charges each macro more than that at the workload, and the IR run takes the macros' Liberty power and
-adds nothing. The run feeds the grid at points that stand for the SoC's connections, not along every strap.
+Liberty charges each register file 6.2 mW at the workload, more than its figure, but each replay SRAM only 3.15 mW
+(run r08's power run), so the IR run adds 0.9 mW to each replay SRAM (``power.macro_mw``) and nothing to the register
+files. The run feeds the grid at points that stand for the SoC's connections, not along every strap.
 
 The SoC reaches the block through its flip-chip bump array. We take a bump pitch of 43.2 um in both directions, twice
 the M9 strap pitch, with VDD and VSS bumps alternating, so each bump lands on one M9 strap of its own rail. That gives
@@ -700,6 +706,10 @@ Scan
 
 The flow stitches sixteen chains, each within one clock domain, and no chain needs a lock-up latch. ``scan_out`` is
 gated by ``scan_en`` and stays low in functional mode. The OCC synchronizers and pulse counters are not on a chain.
+Chains are first stitched by location after global placement (one stripe of the domain each, up its west half and
+down its east half). Once the clock tree is built, each chain is reordered inside its stripe so that the flops of
+one leaf net follow each other, with its head and tail kept (flow/scan_reorder.tcl); only the links between leaf
+groups then see clock skew, 1,911 of 14,681 in run r09.
 
 Protocol models
 ---------------
@@ -783,13 +793,18 @@ Known weaknesses
   free) the lost cycles cannot build up in the elastic buffer.
 - The worst header latency is 8 cycles, exactly the limit, since the CRC stage input register of DR-25.
 - The cells as placed are 1.6 times the planned 50,000 at the smallest accepted ``WINDOW`` (run r02).
-- Synthesis infers a clock gate for ``u_link_ctl.idle_count`` whose enable depends on ``fab_tx_valid``. The gate
-  sits high on the free lclk tree, so its clock-gating check loses about 230 ps against the 445 ps input delay and
-  misses by 168 ps at SS after repair (run r08). Writing the counter's next value on every cycle removes the gate.
+- Run r08 showed a clock gate inferred for ``u_link_ctl.idle_count``, whose enable depended on ``fab_tx_valid``;
+  its clock-gating check missed by 168 ps at SS. The counter is now written on every cycle and has no gate
+  (run r09: setup -47.3 ps after the tree and repair).
 - lclk insertion is about 600 ps at SS against 350 ps. Below each root gate the inferred clock gates add a gate and
   up to four subtree levels, 14 stages in all, where the budget allows about ten (run r07).
-- Hold repair after the tree adds about 10,700 buffers, most of them on scan-chain links, which takes utilization to
-  58% and adds to the congestion (run r08).
+- Hold repair after the tree added about 10,700 buffers in run r08, most of them on scan-chain links. With the
+  chains reordered by leaf net and the kit's delay cells allowed, it adds 3,945 delay cells (run r09), but
+  utilization is still 58%, over the 57% that 54 +/- 3 allows, since the spread placement needs about 600 um2
+  more repair buffers.
+- The delay cells that pad the fabric inputs for hold (0 ps minimum input delay) are weak; where one drives the
+  wire to the packer's entry registers it takes 170 to 210 ps, and those inputs miss setup by up to 143 ps at SS
+  after the repair on global routes (run r09).
 
 Targets
 -------

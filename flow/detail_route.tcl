@@ -1,4 +1,4 @@
-set input 8_groute.odb
+set input 8_repair.odb
 set corners {slow}
 source flow/corners.tcl
 set ::clock_tree_built 1

@@ -131,8 +131,8 @@ CORNER_LIBS = $(foreach corner,SS FF,$(foreach vt,LVT RVT SLVT,$(FLOW_BUILD)/lib
 $(FLOW_BUILD)/7_cts.odb: $(FLOW_BUILD)/inputs/cts $(CORNER_LIBS)
 	$(OPENROAD) -log $(FLOW_BUILD)/7_cts.log flow/cts.tcl
 
-# The repair on global routes (see global_route.tcl) made no progress in 10 minutes on r08, so make leaves it out
-# unless this is set to 0 on its command line.
+# The repair inside the global-route stage (see global_route.tcl) made no progress in 10 minutes on r08, so make
+# leaves it out unless this is set to 0 on its command line; the stage after it (route_repair.tcl) repairs timing.
 FLOW_SKIP_ROUTE_REPAIR ?= 1
 
 $(FLOW_BUILD)/8_groute.odb: $(FLOW_BUILD)/inputs/groute $(CORNER_LIBS)
@@ -145,10 +145,16 @@ route: $(FLOW_BUILD)/9_route.odb
 final: $(FLOW_BUILD)/6_final.odb
 
 ROUTE_THREADS ?= 14
-STAGE_INPUTS_route = $(FLOW_BUILD)/8_groute.odb flow/corners.tcl flow/detail_route.tcl constraints/func.sdc constraints/environment.sdc
+STAGE_INPUTS_repair = $(FLOW_BUILD)/8_groute.odb flow/corners.tcl flow/route_repair.tcl constraints/func.sdc constraints/environment.sdc
+STAGE_INPUTS_route = $(FLOW_BUILD)/8_repair.odb flow/corners.tcl flow/detail_route.tcl constraints/func.sdc constraints/environment.sdc
 STAGE_INPUTS_final = $(FLOW_BUILD)/9_route.odb flow/corners.tcl flow/final.tcl
-$(FLOW_BUILD)/inputs/route: $(FLOW_BUILD)/8_groute.odb
+$(FLOW_BUILD)/inputs/repair: $(FLOW_BUILD)/8_groute.odb
+$(FLOW_BUILD)/inputs/route: $(FLOW_BUILD)/8_repair.odb
 $(FLOW_BUILD)/inputs/final: $(FLOW_BUILD)/9_route.odb
+
+# REPAIR ON GLOBAL ROUTES
+$(FLOW_BUILD)/8_repair.odb: $(FLOW_BUILD)/inputs/repair $(CORNER_LIBS)
+	FLOW_REPORT=$(FLOW_BUILD)/8_repair.congestion.rpt $(OPENROAD) -log $(FLOW_BUILD)/8_repair.log flow/route_repair.tcl
 
 $(FLOW_BUILD)/9_route.odb: $(FLOW_BUILD)/inputs/route $(CORNER_LIBS)
 	FLOW_THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) -log $(FLOW_BUILD)/9_route.log flow/detail_route.tcl
