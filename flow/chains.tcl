@@ -20,25 +20,8 @@ foreach inst [$block getInsts] {
 # count, one a chain, and each chain runs up the west half of its stripe and back down the east half,
 # so it starts and ends near the south edge where the scan pins are.
 set chain_total 16
-set shares {}
-foreach name {lclk rclk aclk} {
-  set count [dict get $counts $name]
-  if {$count} {
-    dict set shares $name 1
-  }
-}
-for {set assigned [dict size $shares]} {$assigned < $chain_total} {incr assigned} {
-  set best {}
-  set best_load 0
-  dict for {name share} $shares {
-    set load [expr {double([dict get $counts $name]) / $share}]
-    if {$load > $best_load} {
-      set best $name
-      set best_load $load
-    }
-  }
-  dict incr shares $best
-}
+source flow/scan_shares.tcl
+set shares [scan_shares $counts $chain_total]
 
 proc centre {inst} {
   set box [$inst getBBox]

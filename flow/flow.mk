@@ -38,7 +38,7 @@ STAGE_INPUTS_floorplan = $(FLOW_BUILD)/1_synth.v flow/setup.tcl flow/floorplan.t
 STAGE_INPUTS_pdn = $(FLOW_BUILD)/1_floorplan.odb flow/setup.tcl flow/pdn.tcl
 STAGE_INPUTS_scan = $(FLOW_BUILD)/2_pdn.odb flow/setup.tcl flow/scan.tcl
 STAGE_INPUTS_global_place = $(FLOW_BUILD)/3_scan.odb flow/setup.tcl flow/global_place.tcl constraints/func.sdc
-STAGE_INPUTS_chains = $(FLOW_BUILD)/4_global_place.odb flow/setup.tcl flow/chains.tcl
+STAGE_INPUTS_chains = $(FLOW_BUILD)/4_global_place.odb flow/setup.tcl flow/chains.tcl flow/scan_shares.tcl
 STAGE_INPUTS_place = $(FLOW_BUILD)/5_chains.odb flow/setup.tcl flow/place.tcl constraints/func.sdc
 STAGE_INPUTS_ci = flow/setup.tcl flow/ci_check.tcl $(foreach mode,$(MODES),constraints/$(mode).sdc)
 STAGE_INPUTS_check = scripts/check_floorplan.py
@@ -121,8 +121,8 @@ flow-clean:
 cts: $(FLOW_BUILD)/7_cts.odb
 groute: $(FLOW_BUILD)/8_groute.odb
 
-STAGE_INPUTS_cts = $(FLOW_BUILD)/6_place.odb flow/corners.tcl flow/cts.tcl flow/clock_align.tcl flow/scan_reorder.tcl constraints/func.sdc constraints/environment.sdc
-STAGE_INPUTS_groute = $(FLOW_BUILD)/7_cts.odb flow/corners.tcl flow/global_route.tcl constraints/func.sdc constraints/environment.sdc
+STAGE_INPUTS_cts = $(FLOW_BUILD)/6_place.odb flow/corners.tcl flow/cts.tcl flow/clock_align.tcl flow/scan_reorder.tcl flow/scan_shares.tcl constraints/func.sdc constraints/environment.sdc
+STAGE_INPUTS_groute = $(FLOW_BUILD)/7_cts.odb flow/corners.tcl flow/global_route.tcl flow/route_timing.tcl constraints/func.sdc constraints/environment.sdc
 $(FLOW_BUILD)/inputs/cts: $(FLOW_BUILD)/6_place.odb
 $(FLOW_BUILD)/inputs/groute: $(FLOW_BUILD)/7_cts.odb
 
@@ -131,13 +131,8 @@ CORNER_LIBS = $(foreach corner,SS FF,$(foreach vt,LVT RVT SLVT,$(FLOW_BUILD)/lib
 $(FLOW_BUILD)/7_cts.odb: $(FLOW_BUILD)/inputs/cts $(CORNER_LIBS)
 	$(OPENROAD) -log $(FLOW_BUILD)/7_cts.log flow/cts.tcl
 
-# The repair inside the global-route stage (see global_route.tcl) made no progress in 10 minutes on r08, so make
-# leaves it out unless this is set to 0 on its command line; the stage after it (route_repair.tcl) repairs timing.
-FLOW_SKIP_ROUTE_REPAIR ?= 1
-
 $(FLOW_BUILD)/8_groute.odb: $(FLOW_BUILD)/inputs/groute $(CORNER_LIBS)
-	$(if $(filter 1,$(FLOW_SKIP_ROUTE_REPAIR)),FLOW_SKIP_ROUTE_REPAIR=1,env -u FLOW_SKIP_ROUTE_REPAIR) \
-	  FLOW_REPORT=$(FLOW_BUILD)/8_groute.congestion.rpt $(OPENROAD) -log $(FLOW_BUILD)/8_groute.log flow/global_route.tcl
+	FLOW_REPORT=$(FLOW_BUILD)/8_groute.congestion.rpt $(OPENROAD) -log $(FLOW_BUILD)/8_groute.log flow/global_route.tcl
 
 # DETAILED ROUTE AND FINISH
 .PHONY: route final
@@ -145,7 +140,7 @@ route: $(FLOW_BUILD)/9_route.odb
 final: $(FLOW_BUILD)/6_final.odb
 
 ROUTE_THREADS ?= 14
-STAGE_INPUTS_repair = $(FLOW_BUILD)/8_groute.odb flow/corners.tcl flow/route_repair.tcl constraints/func.sdc constraints/environment.sdc
+STAGE_INPUTS_repair = $(FLOW_BUILD)/8_groute.odb flow/corners.tcl flow/route_repair.tcl flow/route_timing.tcl constraints/func.sdc constraints/environment.sdc
 STAGE_INPUTS_route = $(FLOW_BUILD)/8_repair.odb flow/corners.tcl flow/detail_route.tcl constraints/func.sdc constraints/environment.sdc
 STAGE_INPUTS_final = $(FLOW_BUILD)/9_route.odb flow/corners.tcl flow/final.tcl
 $(FLOW_BUILD)/inputs/repair: $(FLOW_BUILD)/8_groute.odb

@@ -66,20 +66,7 @@ for {set row [expr {$rows - 1}]} {$row >= 0} {incr row -1} {
   puts $line
 }
 
-# REPAIR ON GLOBAL ROUTES
-# Slew, setup and hold are repaired again with the routed wire lengths, and only the nets that the
-# repair touched are routed again.
-# FLOW_SKIP_ROUTE_REPAIR leaves it out, for a quick pass through routing.
-if {![info exists ::env(FLOW_SKIP_ROUTE_REPAIR)]} {
-  estimate_parasitics -global_routing
-  global_route -start_incremental
-  repair_design -slew_margin 10 -cap_margin 10
-  repair_timing -setup -setup_margin 5 -repair_tns 10
-  repair_timing -hold -hold_margin 10 -max_buffer_percent 20
-  detailed_placement
-  check_placement -verbose
-  global_route -end_incremental -allow_congestion -congestion_iterations 8 -verbose -congestion_report_file $::env(FLOW_REPORT).incremental
-}
+# Repair on the global routes is a stage of its own (route_repair.tcl).
 
 # ANTENNAS
 # The kit's technology LEF has no antenna rules, so the check only confirms that. repair_antennas is left out,
@@ -88,14 +75,7 @@ check_antennas -verbose
 write_db $build/8_groute.odb
 
 # TIMING
-estimate_parasitics -global_routing
+source flow/route_timing.tcl
+report_route_timing "after global route"
 report_clock_latency -include_internal_latency
-foreach corner $corners {
-  puts [format "after global route, %s: setup %.1f ps, hold %.1f ps" $corner \
-    [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
-}
-report_tns -max
-report_tns -min
-report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -format full
-report_checks -path_delay min -group_path_count 3 -format full
 report_check_types -max_slew -max_capacitance -max_fanout -violators

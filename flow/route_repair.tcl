@@ -10,9 +10,9 @@ set_global_routing_layer_adjustment M2-M7 0.25
 
 # REPAIR ON GLOBAL ROUTES
 # Setup and hold are repaired against the global routes' parasitics, and only the nets that the repair touched
-# are routed again. r08's repair inside the global-route stage began with repair_design, which had not printed
-# its first line after 10 minutes on 100,400 nets; slew is left to the placement and tree stages' repair here,
-# and setup repair alone took r09 from -195.8 to -80.9 ps in five minutes.
+# are routed again. r08's repair, then inside the global-route stage, began with repair_design, which had not
+# printed its first line after 10 minutes on 100,400 nets; slew is left to the placement and tree stages' repair
+# here, and setup repair alone took r09 from -195.8 to -80.9 ps in five minutes.
 estimate_parasitics -global_routing
 foreach corner $corners {
   puts [format "before repair, %s: setup %.1f ps, hold %.1f ps" $corner \
@@ -32,13 +32,6 @@ check_antennas -verbose
 write_db $build/8_repair.odb
 
 # TIMING
-estimate_parasitics -global_routing
-foreach corner $corners {
-  puts [format "after repair, %s: setup %.1f ps, hold %.1f ps" $corner \
-    [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
-}
-report_tns -max
-report_tns -min
-report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -format full
-report_checks -path_delay min -group_path_count 3 -format full
+source flow/route_timing.tcl
+report_route_timing "after repair"
 report_design_area

@@ -5,6 +5,8 @@
 # only the order inside it changes, so that the flops of one leaf net follow each other. A link then crosses
 # leaves only where one leaf's group ends. Buffers that fed nothing but scan inputs are removed.
 
+source flow/scan_shares.tcl
+
 namespace eval scan_reorder {
   variable block [ord::get_db_block]
 }
@@ -74,24 +76,7 @@ proc scan_reorder::run {} {
   }
 
   # The same shares and stripes as chains.tcl, from today's locations.
-  set shares {}
-  foreach name {lclk rclk aclk} {
-    if {[dict exists $counts $name]} {
-      dict set shares $name 1
-    }
-  }
-  for {set assigned [dict size $shares]} {$assigned < $chain_total} {incr assigned} {
-    set best {}
-    set best_load 0
-    dict for {name share} $shares {
-      set load [expr {double([dict get $counts $name]) / $share}]
-      if {$load > $best_load} {
-        set best $name
-        set best_load $load
-      }
-    }
-    dict incr shares $best
-  }
+  set shares [scan_shares $counts $chain_total]
 
   set stripes {}
   set crossings_before 0
