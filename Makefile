@@ -74,9 +74,11 @@ signoff: $(FINAL_DB) $(FLOW_BUILD)/6_final.gds
 	$(MAKE) --no-print-directory own-signoff || status=1; \
 	exit $$status
 
-own-signoff:
+TYPICAL_LIBS = $(foreach vt,LVT RVT SLVT,$(FLOW_BUILD)/lib/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib)
+
+own-signoff: $(CORNER_LIBS) $(TYPICAL_LIBS)
 	@status=0; \
-	for pair in slow:SS fast:FF; do \
+	for pair in slow:SS typical:TT fast:FF; do \
 	  corner=$${pair%%:*}; \
 	  CLOCK_DB=$(FINAL_DB) CLOCK_CORNER=$$corner CLOCK_SPEF=$(SIGNOFF_OUT)/parasitics/$${pair##*:}.spef FLOW_BUILD=$(FLOW_BUILD) \
 	    FLOW_THREADS=$(FLOW_THREADS) openroad -no_init -no_splash -exit scripts/clock_report.tcl \

@@ -13,7 +13,7 @@ foreach macro {fakeram7_256x256 fakeregfile_64x64} {
 }
 
 # The macros have a typical view only, which both corners read.
-set corner_process [dict create slow SS fast FF]
+set corner_process [dict create slow SS typical TT fast FF]
 define_corners {*}$corners
 foreach corner $corners {
   set process [dict get $corner_process $corner]
