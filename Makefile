@@ -92,7 +92,7 @@ own-signoff: $(CORNER_LIBS) $(TYPICAL_LIBS)
 	bash scripts/four_state.sh $(BUILD)/four_state || status=1; \
 	signoff run $(CONFIG) --only power -D power_test=idle --out $(BUILD)/signoff/idle > $(BUILD)/idle_power.log 2>&1; \
 	python3 scripts/idle_power.py $(BUILD)/signoff/idle/report.json $(SIGNOFF_OUT)/report.json || status=1; \
-	python3 scripts/macro_power.py $(SIGNOFF_OUT)/power/instances.tsv || status=1; \
+	python3 scripts/macro_power.py $(SIGNOFF_OUT)/power/instances.tsv $(SIGNOFF_OUT)/ir/VDD.tcl || status=1; \
 	exit $$status
 
 clean:

@@ -127,14 +127,18 @@ misses a target, and moderate otherwise.
      - moderate
      - The transmit and receive boundary follows cell area, from the first placement's density map.
      - Density pictures of runs r01, r02, r06 and r07, congestion estimates r05 to r07, global route r08. Partial
-       blockages during global placement cleared the north-west (r07). Open: the overflow moved to the west edge
-       below mid-height, 38,557 after eight iterations (r08)
+       blockages during global placement cleared the north-west (r07). The overflow then moved to the west edge
+       below mid-height, 38,557 after eight iterations (r08). With the 40% cap carried down to the elastic buffer
+       and its lane channels capped at 30%, the global route overflows by 2,368 after eight iterations, thinly
+       along the replay pair's pin edges (r09)
    * - DR-16
      - Port buffers at about 2,500 ports and hold padding on about 650 fabric inputs add about 5% to the cell count.
      - moderate
      - Both count in the cells as placed when ``WINDOW`` is chosen.
      - Cell counts of runs r01 (85,694 at ``WINDOW`` 8) and r02 (81,146 at 6), port buffers included. Hold repair
-       after the tree added 10,747 buffers, most of them on scan-chain links rather than fabric inputs (r08)
+       after the tree added 10,747 buffers, most of them on scan-chain links rather than fabric inputs (r08). With
+       the chains reordered by leaf net after the tree and the kit's delay cells allowed, it adds 3,945 (r09); the
+       delay cells on the fabric inputs then cost those inputs setup where they drive long wires (r09)
    * - DR-17
      - The register file's pin ``rclk`` is its read clock and takes lclk, which makes it easy to wire to the block's
        rclk.

@@ -136,3 +136,120 @@ allowed the repairer chose HB4xp67, a weak cell, for it; where the cell drives t
 registers, which the spread has moved away from the west edge, its delay reaches 170 to 210 ps. The delay cells
 belong on the short scan links only: the next run should pad the fabric inputs with buffers (hold repair with the
 delay cells barred first, on the input paths) or repair setup once more after hold.
+
+Detailed route
+--------------
+
+A first start with up to twelve iterations was stopped after its initial pass, which took 32 minutes on 14
+threads and left 139,475 violations: at that rate the run would not have ended within the session. The stage
+was capped again at the initial pass and one repair iteration, as in r08, and repeated the initial pass exactly:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 139475.
+   [INFO DRT-0199]   Number of violations = 82705.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0   2602      0   2065      0    223      0    125      0
+   EOL                  0   2388      0   3286      0   1718      0    737      0    109      0     36
+   Metal Spacing      829   1796      0   6135      0   1371      0    617      0    128      0     37
+   Short                0   7393    747   7773    147   4140    163   1515     26    442      6     30
+   eolKeepOut           0  10269      0  10433      0  10051      0   3966      0    639      0    111
+   [INFO DRT-0267] cpu time = 06:43:00, elapsed time = 00:35:04, memory = 18971.15 (MB), peak = 21283.52 (MB)
+   Total wire length = 1441355 um.
+   Total number of vias = 1434986.
+
+Against r08 (192,175 and 173,706) the violations halved, and the wire is 8% shorter (1.44 against 1.57 m).
+Most of what is left lies on M2 to M4, end-of-line keep-outs, shorts and spacing where the cells' pins crowd,
+so more router iterations alone are unlikely to clear it: the placement is still too dense there for this kit's
+lower metals at 58% utilization.
+
+Fill, GDS and own checks on the routed layout
+---------------------------------------------
+
+Fill, GDS (1,508,474 vias of 19 kinds) and the picture as before.
+
+.. image:: r09-routed.png
+
+.. code-block:: text
+
+   utilization_pct 58.4
+   utilization FAIL utilization 58.4% outside 54 +/- 3 points        aspect_ratio 1.505
+   slvt_share PASS 15.3% of 92249 cells (SLVT 14117, LVT 23631, RVT 54501), limit 28%
+   scan_shift PASS chains 16 flops 14681
+   occ_pulses PASS captures 11 aclk_out_min_period_ps 1777.80
+   four_state PASS unknown_samples 0 of 920, axi_responses 7, messages 8, beats 32, delivered 8
+
+Skew and insertion (scripts/clock_report.tcl, one corner a session, on the sign-off run's extracted parasitics
+of that corner; every register and macro clock pin of a domain):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - SS skew / insertion (ps)
+     - TT
+     - FF
+     - Limit
+   * - lclk
+     - 157 / 615
+     - 133 / 471
+     - 121 / 393
+     - 80 / 350
+   * - rclk
+     - 46 / 384
+     - 41 / 288
+     - 39 / 236
+     - 80 / 350
+   * - aclk
+     - 24 / 563
+     - 24 / 419
+     - 25 / 341
+     - 80 / 420
+
+The same script on r08's routed layout at SS gave lclk 251 / 675, rclk 38 / 382 and aclk 44 / 580. The leaf
+reorder of the chains and the smaller hold padding took a third off the lclk skew; insertion is still set by the
+path through the OCC, the root gate, the inferred gate and up to ten buffer levels, the latest sinks being the
+packer's entry registers in the far north-west.
+
+Sign-off on this layout
+-----------------------
+
+``signoff run signoff/fpk.toml -j 12 --record`` on the filled database and its GDS. Function and logic pass on the
+final netlist: size, structure, design, bench, placement, coverage, grid, equiv, crossings, mutants, gatesim
+(22 items), rtl, power, macros, parasitics and corners; antenna is not applicable on this kit. The misses:
+
+.. code-block:: text
+
+   FAIL  lvs          6 of 7 items passed, 1017 s
+           fail shorts: 1330 shorts: VDD to VSS to _000563_ to _000567_, _064621_ to phy_rx_data[254], ...
+   FAIL  drc          3 of 20 items passed, 1828 s
+           fail rule/M4.S.2: 1500 of 'Min. horizontal spacing between M4 : 40nm' at (86.82, 87.52) in fpk, ...
+           fail rule/M5.S.2: 720 of 'Min. vertical spacing between M5 : 40nm' at (82.67, 84.66) in fpk, ...
+   FAIL  electrical   0 of 19 items passed, 2083 s
+           fail slew/func/SS: 1368 pins over; worst u_clock_reset.u_rclk_reset_sync.u_sync_clear_1/RESETN 6.552 ns
+           fail capacitance/func/SS: 5 pins over; worst hold8405/Y 32.8 fF (at most 23.04)
+   FAIL  slack        49 of 66 items passed, 2088 s
+           fail setup/func/SS: -0.19967 ns, fab_tx_data[366] to u_tx_packer.entry_data[1902]$_DFF_P_/D;
+                1792 of 30581 endpoints miss
+           fail hold/func/SS: -0.030777 ns, u_tx_packer.entry_header[380]$_DFF_P_/QN to
+                u_tx_packer.entry_header[11]$_DFF_P_/SI; 2 of 30483 endpoints miss
+           fail setup/func/TT: -0.011545 ns, 2 endpoints
+           fail hold/func/FF: -0.051117 ns, 56 of 30483 endpoints miss
+           fail setup/shift/SS: -0.086327 ns, u_clock_reset.u_occ_rclk.u_scan_en_sync... to ...u_sync_pulse/D
+           fail removal/shift/SS: -0.11518 ns, arst_n to u_clock_reset.u_aclk_reset_sync.u_sync_clear_1/SETN
+           fail hold/shift/SS: -0.12376 ns, scan_in[0] to u_rx_unpack.skid_data[221]$_DFF_P_/SI; 133 endpoints
+
+Against r08 on the same checks: setup at SS -728 -> -200 ps (1,282 -> 1,792 endpoints, now spread over the
+fabric inputs rather than deep in the packer), hold at FF -132 -> -51 ps (4,092 -> 56 endpoints), slew pins
+9,146 -> 1,368, LVS shorts 713 -> 1,330. The 6.55 ns slew sits on the clear pins of both reset synchronizers,
+a reset net that the capped route left shorted, as r08's 17.86 ns did on a tie net.
+
+Static IR drop on VDD is 8.79% (61.5 mV of 0.7 V at 138 mW), worst at the elastic buffer's register files in
+the south (u_ebuf_ram_6 at 86.7, 16.1 um, 0.638 V): the eight of them draw 6.2 mW each by Liberty, 50 mW in a
+73 x 56 um block, fed from the first row of bumps. The IR run gave each replay SRAM 4.05 mW (3.15 mW from
+Liberty and 0.9 mW added), so scripts/macro_power.py, which now reads the power list of the IR run itself,
+passes; read from power/instances.tsv, as before, it had seen only Liberty's 3.15 mW.
+
+Idle power: the second power run on the bench run ``idle`` gave 33.55 mW in all, 19.27 mW of it in standard
+cells, against 80.21 mW of standard cells at full load (TT), 24.0% against the 15% limit. The cause is not
+found yet; the plan's estimate was about 5%.

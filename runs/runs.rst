@@ -96,5 +96,16 @@ overflow and DRC come from stages that these runs did not reach yet.
      - 82,559 + 10,747 hold buffers
      - 22,379 with macros (58%)
      - r08-first-route.rst
+   * - r09
+     - 17dd748 (RTL and flow), route cap 9e321ec
+     - detailed route capped at two iterations, fill, GDS, sign-off
+     - -47.3 after the tree and repair (placement estimate), -142.8 after the repair on global routes
+     - -29.17 after the repair on global routes
+     - -31.8 SS, -144.4 FF after the repair on global routes
+     - 2,368 (8 iterations)
+     - 82,705 router violations, 1,330 LVS shorts
+     - 89,861 placed, 92,249 routed (fill and taps left out)
+     - 22,713 with macros (58.4% routed)
+     - r09-spread-reorder-route.rst
 
 Other records: r03-ci-rehearsal.rst (the CI run from a clean clone, and each own check failing on a bad input).

@@ -1,10 +1,14 @@
-# Power of each macro in the sign-off power run, against the figure that the IR budget assumes for it.
+# Power of each macro in the sign-off IR run, against the figure that the IR budget assumes for it.
+# power/instances.tsv of the sign-off run names each instance's cell. The power that the IR run gives each
+# instance, Liberty's figure plus power.macro_mw, is the list that the run's ir/VDD.tcl hands to the analysis.
 import argparse
 import csv
+import re
 import sys
 
 parser = argparse.ArgumentParser()
 parser.add_argument("instances", help="power/instances.tsv of the sign-off run")
+parser.add_argument("ir_script", help="ir/VDD.tcl of the same run")
 arguments = parser.parse_args()
 
 FLOOR_MW = {"fakeram7_256x256": 4.0, "fakeregfile_64x64": 1.5}
@@ -30,7 +34,20 @@ cell_column = next((key for key in header if key.lower() in ("cell", "master", "
 power_column = next((key for key in header if key.lower().startswith("total")), None)
 if not (name_column and cell_column and power_column):
     fail(f"unknown columns {header}")
-scale = 1000.0 if power_column.lower().endswith(("_w", "(w)")) else 1.0
+
+# POWER IN THE IR RUN
+try:
+    with open(arguments.ir_script) as handle:
+        script = handle.read()
+except OSError as error:
+    fail(f"cannot read {arguments.ir_script} ({error})")
+listing = re.search(r"^set ::so::watts \[list (.*)\]$", script, re.MULTILINE)
+if not listing:
+    fail(f"{arguments.ir_script} gives no instance power list")
+words = re.findall(r'"([^"]*)"', listing.group(1))
+if not words or len(words) % 2:
+    fail(f"unparsed instance power list in {arguments.ir_script}")
+ir_watts = dict(zip(words[0::2], words[1::2]))
 
 # EACH MACRO
 seen = {cell: 0 for cell in FLOOR_MW}
@@ -40,10 +57,12 @@ for row in rows:
     if cell not in FLOOR_MW:
         continue
     seen[cell] += 1
+    if row[name_column] not in ir_watts:
+        fail(f"{row[name_column]} is missing from the IR run's power list")
     try:
-        power = float(row[power_column]) * scale
+        power = float(ir_watts[row[name_column]]) * 1000.0
     except ValueError:
-        fail(f"unparsed power {row[power_column]!r} for {row[name_column]}")
+        fail(f"unparsed power {ir_watts[row[name_column]]!r} for {row[name_column]}")
     verdict = "ok" if power >= FLOOR_MW[cell] else "below"
     print(f"macro_power_mw {row[name_column]} {power:.3f} ({cell}, at least {FLOOR_MW[cell]:g}) {verdict}")
     if power < FLOOR_MW[cell]:

@@ -8,60 +8,69 @@ holds configuration and error counters. The block is flat in ASAP7 with ten SRAM
 1.125 GHz at the SS corner (0.63 V, 100 C), with an on-chip clock controller on each fast clock and three modes
 (func, shift, capture).
 
-![Routed layout, run r08 (M2 to M7)](runs/r08-routed.png)
+![Routed layout, run r09 (M2 to M7)](runs/r09-routed.png)
 
-The design is not signed off. The flow now runs from RTL through the clock tree, global and detailed routing, fill
-and GDS, and the sign-off command has been run on that GDS once. The global route still overflows on the west edge
-below mid-height, so the detailed route has 173,706 violations and LVS finds 713 shorts. The clock tree misses its
-insertion budget, and setup and hold are not closed.
+The design is not signed off. The RTL is frozen at commit 17dd748. The flow runs from RTL through the clock tree,
+global routing, a repair stage on the global routes, a detailed route capped at two iterations, fill and GDS, and
+`signoff run signoff/fpk.toml` has been run on that GDS (run r09). The global route now overflows by 2,368 (was
+38,557), but the detailed route still ends with 82,705 violations, mostly on M2 to M4, so LVS and DRC fail; setup
+misses at SS and hold at FF, and the clock tree misses its insertion budget. Every miss of that run is listed in
+signoff/pending with its figure and cause.
 
 ## Targets
 
-Placement, clock-tree and routing figures come from runs r07 and r08 (flow of commit 9a52d6b and later, RTL of
-commit d6424df, SS corner unless stated). Bench, coverage and mutant figures come from commit 4709f73, whose RTL is
-the same.
+Figures come from run r09 (RTL and flow of commit 17dd748, detailed route capped by commit 9e321ec), SS corner
+unless stated. Bench, coverage and mutant figures are from the same RTL.
 
 | Target | Limit | Measured | Source | State |
 | --- | --- | --- | --- | --- |
-| Setup and hold, extracted, all modes | 0 ps | setup func SS -728 ps (1,282 endpoints), hold func SS -123 ps, FF -132 ps | `signoff` slack on run r08's routed layout | open |
-| Setup, func, SS | 0 ps | -167.5 ps after the tree and repair (a clock-gating check fed by `fab_tx_valid`), -457.7 ps with global-route parasitics and no further repair | run r08 | open |
-| Hold, func | 0 ps | -90.9 ps SS, -128.2 ps FF after 10,747 hold buffers | run r08, placement estimate | open |
+| Setup, extracted, all modes and corners | 0 ps | func: -199.7 ps SS (1,792 endpoints), -11.5 ps TT (2); shift: -86 ps SS (1) | `signoff` slack | open |
+| Hold, extracted | 0 ps | func: -31 ps SS, -42 ps TT, -51 ps FF (2, 9, 56 endpoints); shift: -124 ps SS, -88 ps FF (scan_in into the first flop) | `signoff` slack | open |
+| Recovery and removal | 0 ps | removal, shift: -115 ps SS (arst_n into the aclk reset synchronizer) | `signoff` slack | open |
 | Transmit throughput | 4.0 cycles per flit | 4.000 | bench run workload | met |
 | Receive throughput | 4.0 cycles per flit | 4.000 | bench run workload | met |
 | Header latency, fabric to PHY | 8 cycles | 8 | bench run latency | met |
 | Receive latency, PHY to fabric | 13 cycles | 10 | bench run latency | met |
-| Cells as placed | about 50,000 | 82,559 before the tree, with port buffers | run r07 | open |
-| Utilization | 54% | 53.7% placed, 57.6% routed (cells and macros over the core) | scripts/utilization.py, runs r07 and r08 | open |
+| Cells as placed | about 50,000 | 89,861 with taps and port buffers | run r09 | open |
+| Utilization | 54% | 55% placed, 58.4% routed (cells and macros over the core) | scripts/utilization.py | open |
 | Core aspect (height / width) | about 1.5 | 1.505 | scripts/utilization.py | met |
-| SLVT share | at most 28% of cells | 14.2% of 98,113 cells, routed | scripts/slvt_share.py, run r08 | met |
-| Skew within a domain | 80 ps | lclk 125, rclk 35, aclk 43 ps at SS | tree before repair, run r07 | open |
-| Insertion delay | 350 ps lclk and rclk, 420 ps aclk | lclk 611, rclk 384 ps at SS; aclk about 550 after alignment | tree before repair, runs r07 and r08 | open |
-| Global-route overflow | none | 38,557 after 8 iterations, west edge below mid-height | run r08 | open |
-| Detailed route | no violation | 173,706 after two iterations (capped) | run r08 | open |
-| LVS | no open or short | 713 shorts | `signoff` lvs, run r08 | open |
-| Function and logic on the final netlist | pass | bench, coverage, mutants, gatesim (22 items), equiv, rtl, structure, size, crossings pass | `signoff` run on run r08's layout | met |
-| DRC | no marker beyond a stock block's | 16 of 19 rules fail, on the west edge | `signoff` drc, run r08 | open |
-| Idle standard-cell power | at most 15% of full load | idle run 31.98 mW in all, workload run not finished | `signoff --only power` on the bench run `idle`, run r08 | open |
-| Static IR drop | 3% per rail | not measured | `signoff` ir, fed at a 43.2 um bump array | open |
-| OCC pulses and aclk | exactly the programmed full-width pulses | pass | `make occ` | met |
-| No unknown control output after reset | none | pass | `make four-state` | met |
-| Scan shift through every chain | whole pattern out | pass on run r06's placed netlist; fails on the routed netlist (chains 7, 9, 10, 12 lose early bits) | `make scan-shift`, zero delay | open |
-| Coverage, lines and branches | 90% | 99.8% and 99.6% | `signoff --only coverage` | met |
+| SLVT share | at most 28% of cells | 15.3% of 92,249 cells | scripts/slvt_share.py | met |
+| Skew within a domain | 80 ps | lclk 157 / 133 / 121 ps at SS / TT / FF; rclk 46 / 41 / 39; aclk 24 / 24 / 25 | scripts/clock_report.tcl on extracted parasitics | open (lclk) |
+| Insertion delay | 350 ps lclk and rclk, 420 ps aclk | lclk 615 / 471 / 393 ps; rclk 384 / 288 / 236; aclk 563 / 419 / 341 | scripts/clock_report.tcl | open (SS; lclk at TT and FF) |
+| Global-route overflow | none | 2,368 after 8 iterations (r08: 38,557) | run r09 | open |
+| Detailed route | no violation | 82,705 after two iterations (capped; r08: 173,706) | run r09 | open |
+| LVS | no open or short | 1,330 shorts | `signoff` lvs | open |
+| DRC | no marker beyond a stock block's | 17 of 20 rules fail, around (83, 80) um | `signoff` drc | open |
+| Slew and load | Liberty's and the SDC's limits | 1,368 slew pins at SS (worst 6.55 ns on a reset net the route left shorted), 5 delay cells over their load | `signoff` electrical | open |
+| Function and logic on the final netlist | pass | design, bench, coverage, mutants, gatesim (22 items), size, equiv, rtl, structure, crossings pass | `signoff` | met |
+| Idle standard-cell power | at most 15% of full load | 24.0%: 19.27 mW idle against 80.21 mW at full load, TT | `signoff` power on the bench runs `idle` and `workload` | open |
+| Static IR drop | 3% per rail | VDD 8.79% (61.5 mV), worst at the elastic buffer's register files | `signoff` ir, fed at a 43.2 um bump array | open |
+| Macro power in the IR run | 4 mW per replay SRAM, 1.5 mW per register file | 4.05 mW and 6.21 to 6.31 mW | scripts/macro_power.py | met |
+| OCC pulses and aclk | exactly the programmed full-width pulses | pass | scripts/occ_sim.sh | met |
+| No unknown control output after reset | none | pass | scripts/four_state.sh | met |
+| Scan shift through every chain | whole pattern out | pass, 16 chains, 14,681 flops, routed netlist | scripts/scan_shift.sh | met |
+| Coverage, lines and branches | 90% | 99.8% and 99.6% | `signoff` coverage | met |
 
 ## What is closed and what is open
 
-Closed: the specification (doc/), the protocol models (`make model`), the RTL of every unit, the testbench with
-eleven runs that all pass (coverage 99.8% of lines, mutants 29 of 30 and 19 of 20), the constraints for the three
-modes, scan stitched into 16 chains, and the flow stages from synthesis to GDS with the hand-off views
-(`make views`). Crossings and netlist structure pass `signoff` on the placed netlist of run r02, and the early
-sign-off passes on the placed database. The OCC and four-state simulations pass.
+Closed: the specification (doc/), the protocol models (`make model`), the RTL of every unit, frozen at commit
+17dd748 (since then an RTL change needs a reason from a report, a review or a failing test, written in its
+commit), the testbench with eleven runs that all pass (coverage 99.8% of lines and 99.6% of branches, mutants 29 of
+30 and 19 of 20), the constraints for the three modes, 16 scan chains that shift whole on the routed netlist, and
+the flow stages from synthesis to GDS with the hand-off views (`make views`). The OCC and four-state simulations
+pass.
 
-Open: routing overflow (now on the west edge, run r08) and with it a clean detailed route, LVS and DRC; the clock
-tree within its budgets; setup (a clock-gating check on the idle counter, with a known RTL fix) and hold;
-utilization after hold repair (57.6% routed); the cell count (more than 50,000 at the smallest accepted window);
-the scan shift on the routed netlist; the timing, power and IR checks of the full `signoff` run, whose first run
-on run r08's layout had not finished when these figures were taken; and RTL freeze. No timing figure here is from
-extracted parasitics yet.
+Open, with its row in signoff/pending: a detailed route without violations, and with it LVS, DRC and the slew on
+the reset nets; setup at SS (fabric inputs padded with weak delay cells, the packer's beat registers); hold and
+removal in shift mode and a few hold links in func; utilization (58.4% against at most 57%); lclk skew and every
+domain's insertion at SS; static IR drop (8.79% against 3%); idle power (24% against 15%, cause not yet found); the
+cell count (1.8 times the planned 50,000); and the trunks' non-default rule (DR-10), which the global router still
+cannot keep. The next run grows the core by about 4% (back to 54% routed, with room on M2 to M4), pads the fabric
+inputs with buffers instead of delay cells, and adds feed points and straps over the register files.
+
+No figure here is from a clean route: timing, power and IR are on the parasitics that the sign-off command extracted
+from run r09's routed layout, which still has violations. The `signoff` command is used as installed; no item is
+pending against the tool itself.
 
 ## Running
 
@@ -76,11 +85,11 @@ The test command is `make ci`, which `.ci/run` calls. It runs, in order:
 
 Other targets, outside CI: `make model` (Murphi models), `make place` (through detailed placement, with timing
 reports), `make scan-shift` (a pattern through every chain of the placed netlist), `make place-pictures` (density
-picture and a global-route congestion estimate), `make cts`, `make groute`, `make route`, `make final` and
-`make gds` (the stages after placement), `make views` (GDS, LEF, netlists, SPEF, Liberty per corner and SDC per
+picture and a global-route congestion estimate), `make cts`, `make groute`, `make route` (the repair stage on the
+global routes, then the detailed route), `make final` and `make gds` (the stages after placement), `make views` (GDS, LEF, netlists, SPEF, Liberty per corner and SDC per
 mode), `make pin-order` (regenerates doc/pin_order.rst) and `make signoff`. The last builds the level to GDS, runs
-`signoff run signoff/fpk.toml` and then the own scripts on the routed layout: skew and insertion per domain at both
-corners (scripts/clock_report.tcl, on the sign-off run's extracted parasitics), utilization and aspect
+`signoff run signoff/fpk.toml` and then the own scripts on the routed layout: skew and insertion per domain at SS,
+TT and FF (scripts/clock_report.tcl, on the sign-off run's extracted parasitics of each corner), utilization and aspect
 (scripts/utilization.py), SLVT share, the scan shift simulation, the OCC and four-state simulations, the idle power
 ratio from a second `signoff` power run on the bench run `idle` (scripts/idle_power.py) and each macro's power in
 the IR run (scripts/macro_power.py). It runs every step and fails if any failed.
