@@ -88,9 +88,11 @@ misses a target, and moderate otherwise.
      - Clock ports next to their OCCs near the centroid of their sinks, trunks on M6 and M7 with a non-default rule,
        LVT clock cells, and a budget of 110, 60, 110 and 70 ps.
      - Clock-tree stage report, own skew and insertion script (scripts/clock_report.tcl) at every corner, runs r04,
-       r07 and r08. The OCCs now sit at their ports and the root gates at their sinks' centroid (r07). Open: lclk
-       insertion is about 600 ps at SS, since the inferred gates below the root gates add a gate and four subtree
-       levels, and the double-width rule had to come off the trunks at global route (r08)
+       r07, r08 and r09. The OCCs now sit at their ports and the root gates at their sinks' centroid (r07), and the
+       clock cells are LVT. Open: on extracted parasitics lclk insertion is 615 ps at SS (471 TT, 393 FF) and its
+       skew 157 ps, since the inferred gates below the root gates add a gate and up to four subtree levels; rclk
+       384 ps and aclk 563 ps at SS (r09). The double-width rule has to come off the trunks at global route,
+       where the router otherwise restarts its iterations net by net (r08)
    * - DR-11
      - Adding the specified macro power to the Liberty power makes each register file draw 7.7 mW, and one thin M5
        strap across a column then takes a quarter of the IR budget.
@@ -100,8 +102,10 @@ misses a target, and moderate otherwise.
        gave each register file 6.2 mW from Liberty, as expected, but each replay SRAM only 3.15 mW, under its 4 mW;
        so 0.9 mW is added to each replay SRAM (``power.macro_mw`` in signoff/fpk.toml) and nothing to the register
        files.
-     - ``signoff`` power on run r08 (figures above); ``signoff`` ir and scripts/macro_power.py with the added power
-       on run r09
+     - ``signoff`` power on run r08 (figures above). Run r09: the IR run gives each replay SRAM 4.05 mW and each
+       register file 6.2 mW, and scripts/macro_power.py passes. Open: the drop on VDD is 8.79%, worst at the
+       register files (50 mW in a 73 x 56 um block), so the denser straps there are not enough; more feed points
+       and straps over the elastic buffer are the next step
    * - DR-12
      - With ``test_mode`` as its test enable, the aclk gate passes every lclk pulse in capture while timing assumes
        1777.8 ps.

@@ -896,5 +896,34 @@ there as estimates.
    * - Utilization and SLVT share, routed
      - 57.6%, 14.2% of 98,113 cells
      - r08
+   * - Setup after the tree and repair, SS, placement estimate (idle counter without a gate)
+     - -47.3 ps
+     - r09
+   * - Hold cells after the tree (scan reorder, delay cells)
+     - 3,945 HB4xp67
+     - r09
+   * - Global-route overflow, eight iterations
+     - 2,368
+     - r09
+   * - Detailed-route violations after two iterations (capped)
+     - 82,705
+     - r09
+   * - Utilization and SLVT share, routed
+     - 58.4%, 15.3% of 92,249 cells
+     - r09
+   * - Slack, extracted (``signoff``)
+     - setup func -199.7 ps SS; hold func -31 ps SS, -51 ps FF; hold shift -124 ps SS
+     - r09
+   * - Skew and insertion, extracted, SS / TT / FF
+     - lclk 157 / 133 / 121 and 615 / 471 / 393 ps; rclk 46 / 41 / 39 and 384 / 288 / 236 ps; aclk 24 / 24 / 25
+       and 563 / 419 / 341 ps
+     - r09
+   * - Static IR drop, VDD
+     - 8.79% (61.5 mV), worst at the register files
+     - r09
+   * - Idle standard-cell power against full load, TT
+     - 19.27 against 80.21 mW, 24.0%
+     - r09
 
-Idle power, skew after repair and IR drop have not been measured yet.
+All figures of r08 and r09 rest on routes that still have violations, and on the macros' typical-only views; they
+are estimates in that sense.

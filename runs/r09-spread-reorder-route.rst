@@ -251,5 +251,20 @@ Liberty and 0.9 mW added), so scripts/macro_power.py, which now reads the power 
 passes; read from power/instances.tsv, as before, it had seen only Liberty's 3.15 mW.
 
 Idle power: the second power run on the bench run ``idle`` gave 33.55 mW in all, 19.27 mW of it in standard
-cells, against 80.21 mW of standard cells at full load (TT), 24.0% against the 15% limit. The cause is not
-found yet; the plan's estimate was about 5%.
+cells, against 80.21 mW of standard cells at full load (TT), 24.0% against the 15% limit; the plan's estimate
+was about 5%. Summed by kind from the two runs' power/instances.tsv:
+
+.. code-block:: text
+
+   kind                          idle (mW)   workload (mW)
+   XNOR2 cells (CRC terms)         5.257        12.180
+   clock tree buffers              4.100        13.395
+   u_rx_front flops                2.012         3.535
+   BUFx2 cells                     1.547         7.918
+   port buffers                    0.835         3.678
+
+The receive front end is nearly as busy in standby as under load. Its input register loads ``phy_rx_data`` on
+every rclk edge whether ``phy_rx_valid`` is high or not (rtl/rx_front.sv), and the bench's PHY model drives
+random data while valid is low (tb/link_channel.sv), so the CRC cone switches at full rate. Loading zeros while
+``phy_rx_valid`` is low stops it without a clock gate (whose enable would come straight from a port); that RTL
+change has its reason here and is left for the next run, so that the layout's figures keep to one RTL.
