@@ -60,14 +60,15 @@ commit), the testbench with eleven runs that all pass (coverage 99.8% of lines a
 the flow stages from synthesis to GDS with the hand-off views (`make views`). The OCC and four-state simulations
 pass.
 
-Open, with its row in signoff/pending: a detailed route without violations, and with it LVS, DRC and the slew on
-the reset nets; setup at SS (fabric inputs padded with weak delay cells, the packer's beat registers); hold and
-removal in shift mode and a few hold links in func; utilization (58.4% against at most 57%); lclk skew and every
-domain's insertion at SS; static IR drop (8.79% against 3%); idle power (24% against 15%: the receive front end's input register and CRC switch in standby on the PHY's idle data); the
-cell count (1.8 times the planned 50,000); and the trunks' non-default rule (DR-10), which the global router still
-cannot keep. The next run grows the core by about 4% (back to 54% routed, with room on M2 to M4), pads the fabric
-inputs with buffers instead of delay cells, adds feed points and straps over the register files, and makes the receive input register load zeros while
-`phy_rx_valid` is low.
+Open (each sign-off and own-check miss has its row in signoff/pending): a detailed route without violations,
+and with it LVS, DRC and the slew on the reset nets; setup at SS (fabric inputs padded with weak delay cells, the
+packer's beat registers); hold and removal in shift mode and a few hold links in func; utilization (58.4% against
+at most 57%); lclk skew and every domain's insertion at SS; static IR drop (8.79% against 3%); idle power (24%
+against 15%: the receive front end's input register and CRC switch in standby on the PHY's idle data). Also open,
+without a check of their own: the cell count (1.8 times the planned 50,000) and the trunks' non-default rule
+(DR-10), which the global router still cannot keep. The next run grows the core by about 4% (about 56% routed at r09's cell area,
+with room on M2 to M4), pads the fabric inputs with buffers instead of delay cells, adds feed points and straps
+over the register files, and makes the receive input register load zeros while `phy_rx_valid` is low.
 
 No figure here is from a clean route: timing, power and IR are on the parasitics that the sign-off command extracted
 from run r09's routed layout, which still has violations. The `signoff` command is used as installed; no item is
