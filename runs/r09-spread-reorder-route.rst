@@ -268,3 +268,14 @@ every rclk edge whether ``phy_rx_valid`` is high or not (rtl/rx_front.sv), and t
 random data while valid is low (tb/link_channel.sv), so the CRC cone switches at full rate. Loading zeros while
 ``phy_rx_valid`` is low stops it without a clock gate (whose enable would come straight from a port); that RTL
 change has its reason here and is left for the next run, so that the layout's figures keep to one RTL.
+
+Next run
+--------
+
+- Grow the core by about 4% (164.16 x 246.24 um), since r09's cells and macros fill 58.4% of today's core and
+  the router's violations sit where the placement is densest; the CI's placement check then needs a window that
+  allows for the tree and repair cells added after global placement (51.5% there against 58.4% routed).
+- Pad the fabric inputs for hold with buffers, and keep the delay cells for the scan links; repair hold against
+  the shift-mode constraints too (scan_in into the first flop, arst_n removal).
+- More IR feed points and straps over the elastic buffer.
+- The receive input register loads zeros while ``phy_rx_valid`` is low (idle power).
