@@ -279,3 +279,21 @@ Next run
   the shift-mode constraints too (scan_in into the first flop, arst_n removal).
 - More IR feed points and straps over the elastic buffer.
 - The receive input register loads zeros while ``phy_rx_valid`` is low (idle power).
+
+The timing-audit, clock and IR checks reported last:
+
+.. code-block:: text
+
+   FAIL  ir           0 of 2 items passed, 5098 s
+           fail drop/VDD: 8.7914 % (at most 3), 61.5 mV at u_rx_ebuf.u_ebuf_ram_6.u_macro (86.692, 16.08)
+           fail drop/VSS: 9.7211 % (at most 3), 68 mV at u_rx_ebuf.u_ebuf_ram_6.u_macro (86.692, 16.08)
+   PASS  exceptions   3 of 3 items passed, 5111 s
+   FAIL  clocks       18 of 27 items passed, 5112 s
+           fail port_skew/func/SS/lclk: 0.07768 ns (at most 0.044445), u_tx_packer.entry_data[965]$_DFF_P_/CLK
+                at 0.5694, mean 0.4917; 139 of 5111 port registers over
+           fail slew/func/TT: 130.29 ps (at most 60), u_tx_packer.plan_beat[0]$_SDFFE_PN0P_/CLK; 11 of 14731 pins over
+   PASS  constrained  26 of 26 items passed, 5112 s
+   PASS  sdc          31 of 31 items passed, 5119 s
+
+The routing check (the technology LEF's rules, opens and shorts, tile by tile) was still running when this record
+was written, so the run has no verdict and wrote no runs/signoff.csv; with 82,705 router violations it cannot pass.
