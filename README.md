@@ -12,7 +12,8 @@ holds configuration and error counters. The block is flat in ASAP7 with ten SRAM
 
 The design is not signed off. The RTL is frozen at commit 17dd748. The flow runs from RTL through the clock tree,
 global routing, a repair stage on the global routes, a detailed route capped at two iterations, fill and GDS, and
-`signoff run signoff/fpk.toml` has been run on that GDS (run r09). The global route now overflows by 2,368 (was
+`signoff run signoff/fpk.toml` has been run on that GDS (run r09); every check but routing reported, and
+routing was still running when these figures were recorded. The global route now overflows by 2,368 (was
 38,557), but the detailed route still ends with 82,705 violations, mostly on M2 to M4, so LVS and DRC fail; setup
 misses at SS and hold at FF, and the clock tree misses its insertion budget. Every miss of that run is listed in
 signoff/pending with its figure and cause.
@@ -44,7 +45,9 @@ unless stated. Bench, coverage and mutant figures are from the same RTL.
 | Slew and load | Liberty's and the SDC's limits | 1,368 slew pins at SS (worst 6.55 ns on a reset net the route left shorted), 5 delay cells over their load | `signoff` electrical | open |
 | Function and logic on the final netlist | pass | design, bench, coverage, mutants, gatesim (22 items), size, equiv, rtl, structure, crossings pass | `signoff` | met |
 | Idle standard-cell power | at most 15% of full load | 24.0%: 19.27 mW idle against 80.21 mW at full load, TT | `signoff` power on the bench runs `idle` and `workload` | open |
-| Static IR drop | 3% per rail | VDD 8.79% (61.5 mV), worst at the elastic buffer's register files | `signoff` ir, fed at a 43.2 um bump array | open |
+| Static IR drop | 3% per rail | VDD 8.79% (61.5 mV), VSS 9.72% (68 mV), worst at the elastic buffer's register files | `signoff` ir, fed at a 43.2 um bump array | open |
+| Clock quality at the ports | port registers within 5% of the period of the mean arrival, clock slew 60 ps | lclk port skew 77.7 ps at SS (139 of 5,111 port registers over); clock slew 130 ps at TT on 11 pins | `signoff` clocks | open |
+| Constraints | no easier than the specification, nothing unconstrained, every exception with a reason | pass | `signoff` sdc, constrained, exceptions | met |
 | Macro power in the IR run | 4 mW per replay SRAM, 1.5 mW per register file | 4.05 mW and 6.21 to 6.31 mW | scripts/macro_power.py | met |
 | OCC pulses and aclk | exactly the programmed full-width pulses | pass | scripts/occ_sim.sh | met |
 | No unknown control output after reset | none | pass | scripts/four_state.sh | met |
@@ -63,7 +66,7 @@ pass.
 Open (each sign-off and own-check miss has its row in signoff/pending): a detailed route without violations,
 and with it LVS, DRC and the slew on the reset nets; setup at SS (fabric inputs padded with weak delay cells, the
 packer's beat registers); hold and removal in shift mode and a few hold links in func; utilization (58.4% against
-at most 57%); lclk skew and every domain's insertion at SS; static IR drop (8.79% against 3%); idle power (24%
+at most 57%); lclk skew and every domain's insertion at SS; static IR drop (8.79% VDD and 9.72% VSS against 3%); lclk's port skew and clock slew; idle power (24%
 against 15%: the receive front end's input register and CRC switch in standby on the PHY's idle data). Also open,
 without a check of their own: the cell count (1.8 times the planned 50,000) and the trunks' non-default rule
 (DR-10), which the global router still cannot keep. The next run grows the core by about 4% (about 56% routed at r09's cell area,
