@@ -107,5 +107,16 @@ overflow and DRC come from stages that these runs did not reach yet.
      - 89,861 placed, 92,249 routed (fill and taps left out)
      - 22,713 with macros (58.4% routed)
      - r09-spread-reorder-route.rst
+   * - r10
+     - 1fc1bfa with a core of 164.16 x 246.24 um (branch, not adopted)
+     - global route
+     - -50 placed, -69.3 after the tree and repair, -138.4 at global route
+     - not measured
+     - -23.3 SS, -163.6 FF at global route
+     - 1,032 (8 iterations)
+     - not run
+     - 90,093 placed
+     - 22,541 with macros after the tree (56%)
+     - r10-larger-core.rst
 
 Other records: r03-ci-rehearsal.rst (the CI run from a clean clone, and each own check failing on a bad input).

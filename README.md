@@ -69,7 +69,8 @@ packer's beat registers); hold and removal in shift mode and a few hold links in
 at most 57%); lclk skew and every domain's insertion at SS; static IR drop (8.79% VDD and 9.72% VSS against 3%); lclk's port skew and clock slew; idle power (24%
 against 15%: the receive front end's input register and CRC switch in standby on the PHY's idle data). Also open,
 without a check of their own: the cell count (1.8 times the planned 50,000) and the trunks' non-default rule
-(DR-10), which the global router still cannot keep. The next run grows the core by about 4% (about 56% routed at r09's cell area,
+(DR-10), which the global router still cannot keep. Run r10 tried a core 4% larger up to global route (overflow 1,032 against 2,368, setup -138 against -196 ps
+there, 56% utilization); the next run adopts it (about 56% routed at r09's cell area,
 with room on M2 to M4), pads the fabric inputs with buffers instead of delay cells, adds feed points and straps
 over the register files, and makes the receive input register load zeros while `phy_rx_valid` is low.
 
