@@ -295,5 +295,11 @@ The timing-audit, clock and IR checks reported last:
    PASS  constrained  26 of 26 items passed, 5112 s
    PASS  sdc          31 of 31 items passed, 5119 s
 
-The routing check (the technology LEF's rules, opens and shorts, tile by tile) was still running when this record
-was written, so the run has no verdict and wrote no runs/signoff.csv; with 82,705 router violations it cannot pass.
+.. code-block:: text
+
+   FAIL  routing      3 of 41 items passed, 6456 s
+   SIGNOFF FAIL fpk (not signed off): 21 passed; failed: routing, ir, drc, lvs, slack, clocks, electrical;
+     not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The routing check ended last, after 108 minutes; the run wrote runs/signoff.csv (``--record``). The electrical
+check also lists the 32 scan ports, which meet logic with no port buffer.

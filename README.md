@@ -12,8 +12,8 @@ holds configuration and error counters. The block is flat in ASAP7 with ten SRAM
 
 The design is not signed off. The RTL is frozen at commit 17dd748. The flow runs from RTL through the clock tree,
 global routing, a repair stage on the global routes, a detailed route capped at two iterations, fill and GDS, and
-`signoff run signoff/fpk.toml` has been run on that GDS (run r09); every check but routing reported, and
-routing was still running when these figures were recorded. The global route now overflows by 2,368 (was
+`signoff run signoff/fpk.toml --record` has been run on that GDS (run r09): SIGNOFF FAIL, with routing, IR, DRC,
+LVS, slack, clocks and electrical failing and 21 checks passing. The global route now overflows by 2,368 (was
 38,557), but the detailed route still ends with 82,705 violations, mostly on M2 to M4, so LVS and DRC fail; setup
 misses at SS and hold at FF, and the clock tree misses its insertion budget. Every miss of that run is listed in
 signoff/pending with its figure and cause.
