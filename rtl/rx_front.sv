@@ -36,9 +36,12 @@ module rx_front
     end
   end
 
+  // The data and first flag load zeros while phy_rx_valid is low, so that in standby, with rclk running for
+  // fast exit, the framing and CRC logic behind the register does not follow whatever the PHY drives on an idle
+  // lane.
   always_ff @(posedge clock_free) begin
-    input_first <= phy_rx_first;
-    input_data <= phy_rx_data;
+    input_first <= phy_rx_first & phy_rx_valid;
+    input_data <= phy_rx_data & {512{phy_rx_valid}};
   end
 
   // FLIT FRAMING
