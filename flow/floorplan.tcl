@@ -5,8 +5,8 @@ set block [ord::get_db_block]
 # OUTLINE
 # Core sizes are multiples of 0.432 um across (site and M5 pitch) and 2.16 um up (row and M4 pitch),
 # so macros flush with the core edge land on the row and track grid.
-set core_width 160.704
-set core_height 241.92
+set core_width 168.48
+set core_height 252.72
 set margin 2.16
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]

@@ -135,11 +135,28 @@ instances = list(block.getInsts())
 macros = [inst for inst in instances if inst.getMaster().isBlock()]
 
 # UTILIZATION AND OUTLINE
-cell_area = sum(um(inst.getMaster().getWidth()) * um(inst.getMaster().getHeight()) for inst in instances
-                if not re.match("(FILLER|DECAP)", inst.getMaster().getName()))
-utilization = 100 * cell_area / (core_width * core_height)
-check(abs(utilization - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE,
-      f"utilization {utilization:.1f}% (cells, taps and macros over the core), target {TARGET_UTILIZATION:g}%")
+# The target (54%) is the routed figure. Between the stitched placement and the routed layout the clock trees,
+# hold cells and repair buffers add to the standard cells: in run r09 they grew from 12,576 to 15,254 um2
+# (x1.21) while the macros stayed at 7,459 um2. The placed design is therefore held to the routed figure that
+# this growth projects, within a wider window than the routed check (scripts/utilization.py) uses.
+STANDARD_CELL_GROWTH = 1.21
+cell_area = 0.0
+macro_area = 0.0
+for inst in instances:
+    master = inst.getMaster()
+    if re.match("(FILLER|DECAP)", master.getName()):
+        continue
+    area = um(master.getWidth()) * um(master.getHeight())
+    if master.isBlock():
+        macro_area += area
+    else:
+        cell_area += area
+utilization = 100 * (cell_area + macro_area) / (core_width * core_height)
+projected = 100 * (cell_area * STANDARD_CELL_GROWTH + macro_area) / (core_width * core_height)
+print(f"placed utilization {utilization:.1f}% (cells, taps and macros over the core)")
+check(abs(projected - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE,
+      f"projected routed utilization {projected:.1f}% (standard cells x{STANDARD_CELL_GROWTH:g}), "
+      f"target {TARGET_UTILIZATION:g} +/- {UTILIZATION_TOLERANCE:g}%")
 aspect = core_height / core_width
 check(abs(aspect - TARGET_ASPECT) <= ASPECT_TOLERANCE, f"core {core_width:.2f} x {core_height:.2f} um, aspect {aspect:.2f}")
 
