@@ -7,7 +7,7 @@ NAME := fpk
 CONFIG := signoff/$(NAME).toml
 
 .PHONY: all ci function bench mutants coverage early model own-checks occ four-state ref-tests scan-shift signoff \
-  own-signoff utilization-bad pin-order clean
+  own-signoff utilization-bad pin-order bump-sources clean
 
 all: place
 
@@ -50,6 +50,10 @@ own-checks: occ four-state ref-tests utilization-bad
 # Regenerates doc/pin_order.rst from the floorplan.
 pin-order: $(FLOW_BUILD)/1_floorplan.odb scripts/pin_order.py
 	openroad -python -no_splash -exit scripts/pin_order.py $< doc/pin_order.rst
+
+# Regenerates the power sources of signoff/fpk.toml (the supply bumps) from the power grid.
+bump-sources: $(FLOW_BUILD)/2_pdn.odb scripts/bump_sources.py
+	openroad -python -no_splash -exit scripts/bump_sources.py $< $(CONFIG)
 
 # Needs the placed database, so it runs outside CI.
 scan-shift: $(FLOW_BUILD)/6_place.odb
