@@ -610,6 +610,16 @@ core became 160.7 x 241.9 um (38,877 um2, aspect 1.51), with the die 2.16 um lar
 placed utilization is 52.8% (run r06), which leaves room for the clock tree and hold buffers before the routed
 figure is taken.
 
+Run r09 routed that core at 58.4%: from the stitched placement to the routed layout the standard cells grew from
+12,576 to 15,254 um2 (x1.21: tree, hold cells, repair buffers) and the detailed route left 82,705 violations
+around the densest placement. Run r10 showed that a core 4% larger halves the global-route overflow. The outline
+is therefore corrected once after the RTL freeze: the core is 168.48 x 252.72 um (42,578 um2, aspect 1.50,
+390 sites by 117 row pairs of 2.16 um) and the die 172.80 x 257.04 um. The same growth projects 53.3% routed. The
+CI placement check (scripts/check_floorplan.py) holds the stitched placement to the routed figure that this
+growth projects, 54 +/- 4%, since the placed figure itself lies about 6 points below the routed one. The pin order
+of doc/pin_order.rst is regenerated from this floorplan (``make pin-order``); the order along each edge and the
+edges are unchanged, only positions move with the larger die.
+
 Placement
 ~~~~~~~~~
 
@@ -694,12 +704,18 @@ Liberty charges each register file 6.2 mW at the workload, more than its figure,
 (run r08's power run), so the IR run adds 0.9 mW to each replay SRAM (``power.macro_mw``) and nothing to the register
 files. The run feeds the grid at points that stand for the SoC's connections, not along every strap.
 
-The SoC reaches the block through its flip-chip bump array. We take a bump pitch of 43.2 um in both directions, twice
-the M9 strap pitch, with VDD and VSS bumps alternating, so each bump lands on one M9 strap of its own rail. That gives
-24 VDD points (straps at x = 9.36, 52.56, 95.76 and 138.96 um, from y = 24.5 um every 43.2 um) and 20 VSS points
-(straps at x = 27.76, 70.96, 114.16 and 157.36 um, from y = 46.1 um). They are listed as ``power.sources`` in
-signoff/fpk.toml. A point source ignores the bump's own width and the resistance above M9, so the figure is a little
-pessimistic near each point and says nothing about the package.
+The SoC reaches the block through its flip-chip bump array: a bump pitch of 43.2 um in both directions per rail,
+VDD and VSS bumps alternating in a checkerboard (the rails offset by 21.6 um both ways), the array centred on the
+die, 24 bumps of each rail. Each bump lands on a 16 um square pad above M9, centred between two M9 straps of its
+rail and joined to both by vias. scripts/bump_sources.py reads the grid from the floorplan's database and writes
+the source points into signoff/fpk.toml (``power.sources``, between its BEGIN and END lines): one point every 1.6 um
+along each of the two straps under a pad, 18 points a bump, so that current enters the grid over the pad's width as
+in the package. The figure says nothing about the package itself.
+
+Run r09's drop was 8.79% (VDD) and 9.72% (VSS), with an average of 3.2% over the core: with M8 and M9 straps
+21.6 um apart per rail (1.6 um wide, 0.25 ohm/um), each bump's current spread over about 40 um of strap. M8 and M9
+carry no signals, so their straps now come every 10.8 um per rail at the same width, which doubles the top mesh's
+conductance, and the bumps feed it over their pads instead of at single points.
 
 Scan
 ----

@@ -203,6 +203,8 @@ repair_timing -setup -setup_margin 10 -repair_tns 10
 unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 repair_timing -hold -hold_margin 10 -max_buffer_percent 20
 set_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+source flow/hold_cells.tcl
+move_hold_cells_to_loads 20
 
 # LEGALIZATION
 detailed_placement

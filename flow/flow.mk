@@ -121,7 +121,7 @@ flow-clean:
 cts: $(FLOW_BUILD)/7_cts.odb
 groute: $(FLOW_BUILD)/8_groute.odb
 
-STAGE_INPUTS_cts = $(FLOW_BUILD)/6_place.odb flow/corners.tcl flow/cts.tcl flow/clock_align.tcl flow/scan_reorder.tcl flow/scan_shares.tcl constraints/func.sdc constraints/environment.sdc
+STAGE_INPUTS_cts = $(FLOW_BUILD)/6_place.odb flow/corners.tcl flow/cts.tcl flow/hold_cells.tcl flow/clock_align.tcl flow/scan_reorder.tcl flow/scan_shares.tcl constraints/func.sdc constraints/environment.sdc
 STAGE_INPUTS_groute = $(FLOW_BUILD)/7_cts.odb flow/corners.tcl flow/global_route.tcl flow/route_timing.tcl constraints/func.sdc constraints/environment.sdc
 $(FLOW_BUILD)/inputs/cts: $(FLOW_BUILD)/6_place.odb
 $(FLOW_BUILD)/inputs/groute: $(FLOW_BUILD)/7_cts.odb
@@ -140,16 +140,22 @@ route: $(FLOW_BUILD)/9_route.odb
 final: $(FLOW_BUILD)/6_final.odb
 
 ROUTE_THREADS ?= 14
-STAGE_INPUTS_repair = $(FLOW_BUILD)/8_groute.odb flow/corners.tcl flow/route_repair.tcl flow/route_timing.tcl constraints/func.sdc constraints/environment.sdc
-STAGE_INPUTS_route = $(FLOW_BUILD)/8_repair.odb flow/corners.tcl flow/detail_route.tcl constraints/func.sdc constraints/environment.sdc
+STAGE_INPUTS_repair = $(FLOW_BUILD)/8_groute.odb flow/corners.tcl flow/route_session.tcl flow/hold_cells.tcl flow/route_repair.tcl flow/route_timing.tcl constraints/func.sdc constraints/environment.sdc
+STAGE_INPUTS_shift = $(FLOW_BUILD)/8_repair.odb flow/corners.tcl flow/route_session.tcl flow/hold_cells.tcl flow/shift_repair.tcl constraints/shift.sdc constraints/environment.sdc
+STAGE_INPUTS_route = $(FLOW_BUILD)/8_shift.odb flow/corners.tcl flow/detail_route.tcl constraints/func.sdc constraints/environment.sdc
 STAGE_INPUTS_final = $(FLOW_BUILD)/9_route.odb flow/corners.tcl flow/final.tcl
 $(FLOW_BUILD)/inputs/repair: $(FLOW_BUILD)/8_groute.odb
-$(FLOW_BUILD)/inputs/route: $(FLOW_BUILD)/8_repair.odb
+$(FLOW_BUILD)/inputs/shift: $(FLOW_BUILD)/8_repair.odb
+$(FLOW_BUILD)/inputs/route: $(FLOW_BUILD)/8_shift.odb
 $(FLOW_BUILD)/inputs/final: $(FLOW_BUILD)/9_route.odb
 
 # REPAIR ON GLOBAL ROUTES
 $(FLOW_BUILD)/8_repair.odb: $(FLOW_BUILD)/inputs/repair $(CORNER_LIBS)
 	FLOW_REPORT=$(FLOW_BUILD)/8_repair.congestion.rpt $(OPENROAD) -log $(FLOW_BUILD)/8_repair.log flow/route_repair.tcl
+
+# REPAIR IN SHIFT MODE, in a session of its own
+$(FLOW_BUILD)/8_shift.odb: $(FLOW_BUILD)/inputs/shift $(CORNER_LIBS)
+	FLOW_REPORT=$(FLOW_BUILD)/8_shift.congestion.rpt $(OPENROAD) -log $(FLOW_BUILD)/8_shift.log flow/shift_repair.tcl
 
 $(FLOW_BUILD)/9_route.odb: $(FLOW_BUILD)/inputs/route $(CORNER_LIBS)
 	FLOW_THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) -log $(FLOW_BUILD)/9_route.log flow/detail_route.tcl

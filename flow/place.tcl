@@ -61,12 +61,29 @@ foreach gate {u_gate_tx u_gate_replay u_gate_rx u_gate_front u_aclk_gate} {
 
 # PORT BUFFERS
 # Every port that switches gets a buffer next to its pin. buffer_ports skips the ports that the
-# functional SDC holds constant, so those get one by hand.
+# functional SDC holds constant (test_mode, scan_en, the scan inputs) and the scan outputs, which it holds
+# constant through the chains' last gates, so those get one by hand. Run r09 left the 32 scan ports unbuffered.
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
-foreach name {test_mode scan_en} {
-  set net [[$block findBTerm $name] getNet]
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$net getName] -buffer_name port_buffer_$name
+set by_hand {test_mode scan_en}
+foreach bterm [$block getBTerms] {
+  if {[string match scan_in* [$bterm getName]] || [string match scan_out* [$bterm getName]]} {
+    lappend by_hand [$bterm getName]
+  }
 }
+foreach name $by_hand {
+  set net [[$block findBTerm $name] getNet]
+  set buffered 0
+  foreach iterm [$net getITerms] {
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set buffered 1
+    }
+  }
+  if {!$buffered} {
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$net getName] \
+      -buffer_name port_buffer_[string map {[ _ ] {}} $name]
+  }
+}
+puts "ports buffered by hand: [llength $by_hand]"
 
 # ELECTRICAL REPAIR
 # scan_en is held at 0 in functional mode, and repair leaves a constant net alone, so its 14,742 scan-enable pins
