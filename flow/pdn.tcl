@@ -31,13 +31,12 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # MACRO GRIDS
 # The register files draw several milliwatts each on their clock pins, so they get M5 straps at a fifth of the core
-# pitch and M6 straps at half of it (DR-11). Run r09's worst drop sat on a register file.
+# pitch (DR-11). M6 straps of their own over them (2.7 um pitch, tried in run r11) replaced the core's M6 there,
+# and the outer columns, which no M7 strap crosses, lost their VDD connection (PSM-0069), so M6 stays the core's.
 define_pdn_grid -name register_files -macro -cells fakeregfile_64x64 -halo {2.0 2.0 2.0 2.0} -grid_over_boundary
 add_pdn_stripe -grid register_files -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
-add_pdn_stripe -grid register_files -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
 add_pdn_connect -grid register_files -layers {M4 M5}
 add_pdn_connect -grid register_files -layers {M5 M6}
-add_pdn_connect -grid register_files -layers {M6 M7} -cut_pitch 0.078
 
 define_pdn_grid -name sram -macro -cells fakeram7_256x256 -halo {2.0 2.0 2.0 2.0}
 add_pdn_connect -grid sram -layers {M4 M5}
