@@ -157,7 +157,7 @@ connections, and the chip must connect at least as densely (the feed points are 
 the two levels add, so the block's 3% is its share, and the chip holds its own drop to the block's pins within what
 remains of the chip's limit at the cells.
 
-The macro power in our IR run is the kit's Liberty power, which is above the specified 4 mW per replay macro and
+The macro power in the block's IR run is the kit's Liberty power, which is above the specified 4 mW per replay macro and
 1.5 mW per register file. The chip's power analysis should take the same figures, or the block's power from the
 workload run.
 

@@ -93,7 +93,7 @@ per cycle to the fabric.
 The replay SRAMs are single-port. They are written while new flits go out and read only during a replay, which
 never happens in the same cycle. The register file's pin ``rclk`` is its read clock and takes lclk, while ``wclk``
 takes rclk. The wrapper names them ``read_clock`` and ``write_clock`` to avoid wiring the block's rclk to the read
-port. The kit's Verilog model of the register file has the wrong ports, and we use our own. Both macro views are
+port. The kit's Verilog model of the register file has the wrong ports, so the project has its own. Both macro views are
 typical-only, and any figure that rests on a macro's timing or power is an estimate.
 
 Clocking
@@ -225,7 +225,7 @@ Insertion budget
 ~~~~~~~~~~~~~~~~
 
 The OCC and a root gate stand between each fast-clock port and its registers, and the limit of 350 ps leaves little
-for the tree. We place each clock port next to its OCC near the centroid of its sinks (``lclk`` on the west edge at
+for the tree. Each clock port is placed next to its OCC near the centroid of its sinks (``lclk`` on the west edge at
 mid-height, ``rclk`` on the east edge in the receive half). The trunks from the port through the OCC and the root
 gates run on M6 and M7 with a non-default rule, and clock cells are LVT.
 
@@ -363,7 +363,7 @@ cycle and carries only control. The data multiplexer follows in the next stage f
 a multiple of 16, byte lane b of every beat carries byte (b - 2) mod 16 of a slot, except the flit header in lanes 0
 and 1 of beat 0 and the CRC and FEC bytes in lanes 50 to 63 of beat 3. Each lane therefore takes the same byte of a
 fixed set of sources: the header and four data quarters of each window entry, the link-control kind marker and zero, which
-is 5 x ``WINDOW`` + 2 = 32 sources at ``WINDOW`` = 6. We build it as a sparse switch matrix from a constant table, as
+is 5 x ``WINDOW`` + 2 = 32 sources at ``WINDOW`` = 6. It is built as a sparse switch matrix from a constant table, as
 in the reference document "High-level synthesis in production: calorimeter firmware", section "Remapping with a
 sparse switch matrix", and synthesis removes the rest.
 
@@ -526,7 +526,7 @@ Window size and cell estimate
 
 ``WINDOW`` sets the number of candidate messages (8 planned, 6 to 12 accepted) and does not change throughput. Each
 entry holds 638 bits (header bits 127:5, class, data flag and 512 data bits) and adds five sources to the
-multiplexer of each of the 512 beat bits. ``WINDOW`` is therefore the main lever on the cell count. We set it to come nearest
+multiplexer of each of the 512 beat bits. ``WINDOW`` is therefore the main lever on the cell count. It is set to come nearest
 to 50,000 cells as placed, counted after placement and repair without taps, fill and decap. Port buffers at the
 2,485 ports and hold buffers on the 649 fabric inputs that have a 0 ps minimum input delay count in that
 figure.
@@ -570,13 +570,13 @@ logic.
 The first placement (run r01, ``WINDOW`` = 8) counted 81,752 cells at synthesis and 85,694 as placed, with 14,428
 flops. The estimate above missed the receive queues of the unpacker (about 5,400 flops), the CRC stage input
 register and the two CRC trees of about 9,400 XOR cells each. A window entry costs about 4,700 cells, so every
-accepted value of ``WINDOW`` is above 50,000 and the smallest, 6, comes nearest. We set ``WINDOW`` to 6. Run r02
+accepted value of ``WINDOW`` is above 50,000; the smallest, 6, comes nearest and is taken. Run r02
 then counted 77,880 cells at synthesis and 81,146 as placed.
 
 Timing
 ~~~~~~
 
-Every unit is pipelined for 888.9 ps at the SS corner (0.63 V, 100 C). The paths we expect to be longest are the slot
+Every unit is pipelined for 888.9 ps at the SS corner (0.63 V, 100 C). The paths expected to be longest are the slot
 plan loop, the CRC block term, the slot data multiplexer and the replay and register-file read paths. The macro read
 paths carry a 10% derate because their views are typical-only. Slack figures come from the runs.
 
@@ -758,7 +758,7 @@ counterexample becomes a bench test.
 Each model is also run with one rule removed (no refresh, a credit pool of half the range, link control held in the
 replay, slot 0 always refreshed, no ack window check), and each of those runs fails as it must.
 
-What the models found and what we settled with them:
+What the models found and what was settled with them:
 
 - A control flit that waited in the beat register behind a replay went out after the replay's own, newer link
   control (design review row DR-24). Link control is now filled at the last multiplexer before the CRC stage.
@@ -805,7 +805,7 @@ Known weaknesses
 - The unpacker's data queue has four entries. In a random stress bench of the unpacker alone it still lost one
   cycle twice in about 8.3 million flits, when two finished data messages wait behind header-only messages while
   three groups in a row each complete one. The project bench shows none. A fifth entry removes the stall but made
-  the ``fab_rx_ready`` load-enable path 62 ps short, so we kept four. At the link's rate (one flit in nine cycles
+  the ``fab_rx_ready`` load-enable path 62 ps short, so it stays at four. At the link's rate (one flit in nine cycles
   free) the lost cycles cannot build up in the elastic buffer.
 - The worst header latency is 8 cycles, exactly the limit, since the CRC stage input register of DR-25.
 - The cells as placed are 1.6 times the planned 50,000 at the smallest accepted ``WINDOW`` (run r02).
