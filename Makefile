@@ -71,10 +71,12 @@ ci: function own-checks place-ci early check-floorplan
 # step runs even when an earlier one fails, and the target fails if any did.
 SIGNOFF_OUT = $(BUILD)/signoff/$(NAME)
 FINAL_DB = $(FLOW_BUILD)/6_final.odb
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run's figures (commit it afterwards).
+SIGNOFF_FLAGS ?=
 
 signoff: $(FINAL_DB) $(FLOW_BUILD)/6_final.gds
 	@status=0; \
-	signoff run $(CONFIG) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory own-signoff || status=1; \
 	exit $$status
 

@@ -91,10 +91,11 @@ The test command is `make ci`, which `.ci/run` calls. It runs, in order:
 
 Other targets, outside CI: `make model` (Murphi models), `make place` (through detailed placement, with timing
 reports), `make scan-shift` (a pattern through every chain of the placed netlist), `make place-pictures` (density
-picture and a global-route congestion estimate), `make cts`, `make groute`, `make route` (the repair stage on the
-global routes, then the detailed route), `make final` and `make gds` (the stages after placement), `make views` (GDS, LEF, netlists, SPEF, Liberty per corner and SDC per
-mode), `make pin-order` (regenerates doc/pin_order.rst) and `make signoff`. The last builds the level to GDS, runs
-`signoff run signoff/fpk.toml` and then the own scripts on the routed layout: skew and insertion per domain at SS,
+picture and a global-route congestion estimate), `make cts`, `make groute`, `make route` (the repair stages on the
+global routes, functional then shift mode, then the detailed route), `make final` and `make gds` (the stages after placement), `make views` (GDS, LEF, netlists, SPEF, Liberty per corner and SDC per
+mode), `make pin-order` (regenerates doc/pin_order.rst), `make bump-sources` (regenerates the supply bumps in
+signoff/fpk.toml from the power grid) and `make signoff`. The last builds the level to GDS, runs
+`signoff run signoff/fpk.toml` (with `SIGNOFF_FLAGS=--record` it renews runs/signoff.csv) and then the own scripts on the routed layout: skew and insertion per domain at SS,
 TT and FF (scripts/clock_report.tcl, on the sign-off run's extracted parasitics of each corner), utilization and aspect
 (scripts/utilization.py), SLVT share, the scan shift simulation, the OCC and four-state simulations, the idle power
 ratio from a second `signoff` power run on the bench run `idle` (scripts/idle_power.py) and each macro's power in
