@@ -92,7 +92,10 @@ misses a target, and moderate otherwise.
        clock cells are LVT. Open: on extracted parasitics lclk insertion is 615 ps at SS (471 TT, 393 FF) and its
        skew 157 ps, since the inferred gates below the root gates add a gate and up to four subtree levels; rclk
        384 ps and aclk 563 ps at SS (r09). The double-width rule has to come off the trunks at global route,
-       where the router otherwise restarts its iterations net by net (r08)
+       where the router otherwise restarts its iterations net by net (r08). In run r11's tree the latest lclk
+       register (``u_link_ctl.idle_count``, 642 ps at SS on the placement estimate) sits on the ungated branch,
+       which the tree builder delays with twelve BUFx16f cells (about 210 ps) to match the gated branches below
+       the root and inferred gates; the insertion is set by the gated branches' depth
    * - DR-11
      - Adding the specified macro power to the Liberty power makes each register file draw 7.7 mW, and one thin M5
        strap across a column then takes a quarter of the IR budget.
@@ -134,7 +137,9 @@ misses a target, and moderate otherwise.
        blockages during global placement cleared the north-west (r07). The overflow then moved to the west edge
        below mid-height, 38,557 after eight iterations (r08). With the 40% cap carried down to the elastic buffer
        and its lane channels capped at 30%, the global route overflows by 2,368 after eight iterations, thinly
-       along the replay pair's pin edges (r09)
+       along the replay pair's pin edges (r09). On the 9.5% larger core of run r11 the global placement ends its
+       routability loop at once and the global route overflows by 1,319, at most 4 in a gcell, in one column 42 to
+       84 um from the west edge, mostly on M6 and M7
    * - DR-16
      - Port buffers at about 2,500 ports and hold padding on about 650 fabric inputs add about 5% to the cell count.
      - moderate
@@ -142,7 +147,10 @@ misses a target, and moderate otherwise.
      - Cell counts of runs r01 (85,694 at ``WINDOW`` 8) and r02 (81,146 at 6), port buffers included. Hold repair
        after the tree added 10,747 buffers, most of them on scan-chain links rather than fabric inputs (r08). With
        the chains reordered by leaf net after the tree and the kit's delay cells allowed, it adds 3,945 (r09); the
-       delay cells on the fabric inputs then cost those inputs setup where they drive long wires (r09)
+       delay cells on the fabric inputs then cost those inputs setup where they drive long wires (r09). Run r11
+       moves every delay cell more than 20 um from its loads to their centre after each hold repair (312 after the
+       tree, 458 after the repair on global routes); setup after that stage is -53.1 ps at SS (r09: -142.8), on
+       lclk-to-aclk paths into ``u_csr_axi`` rather than fabric inputs
    * - DR-17
      - The register file's pin ``rclk`` is its read clock and takes lclk, which makes it easy to wire to the block's
        rclk.

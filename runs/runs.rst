@@ -118,5 +118,17 @@ overflow and DRC come from stages that these runs did not reach yet.
      - 90,093 placed
      - 22,541 with macros after the tree (56%)
      - r10-larger-core.rst
+   * - r11
+     - 0a307fe, flow of 4b944d7 (core 168.48 x 252.72 um, top mesh every 10.8 um, shift-mode repair)
+     - GDS and sign-off
+     - -24.5 placed, -37.0 after the tree and repair, -244.0 at global route, -53.1 after the repair on global
+       routes
+     - -1.53 after the repair on global routes
+     - -7.3 SS, -115.8 FF after the repair on global routes; shift mode +15.1 SS, +5.0 FF after its repair
+     - 1,319 (8 iterations)
+     - 119,491 router violations after three passes
+     - 92,406 placed, 93,986 routed (fill and taps left out)
+     - 22,781 with macros after the shift repair (53.5%)
+     - r11-larger-core-grid-shift.rst
 
 Other records: r03-ci-rehearsal.rst (the CI run from a clean clone, and each own check failing on a bad input).

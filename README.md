@@ -8,7 +8,7 @@ holds configuration and error counters. The block is flat in ASAP7 with ten SRAM
 1.125 GHz at the SS corner (0.63 V, 100 C), with an on-chip clock controller on each fast clock and three modes
 (func, shift, capture).
 
-![Routed layout, run r09 (M2 to M7)](runs/r09-routed.png)
+![Routed layout, run r11 (M2 to M7)](runs/r11-routed.png)
 
 The design is not signed off. The RTL is frozen at commit 17dd748. The flow runs from RTL through the clock tree,
 global routing, a repair stage on the global routes, a detailed route capped at two iterations, fill and GDS, and
@@ -17,6 +17,12 @@ LVS, slack, clocks and electrical failing and 21 checks passing. The global rout
 38,557), but the detailed route still ends with 82,705 violations, mostly on M2 to M4, so LVS and DRC fail; setup
 misses at SS and hold at FF, and the clock tree misses its insertion budget. Every miss of that run is listed in
 signoff/pending with its figure and cause.
+
+Run r11 (RTL of commit 0a307fe, flow of 4b944d7) rebuilt the level on a core 9.5% larger, with a denser top power
+mesh, scan port buffers, hold cells beside their loads and a repair stage in shift mode, and reached GDS: setup
+-53.1 ps at SS and shift-mode hold +5.0 ps at FF on the global routes, but 119,491 router violations after three
+passes (runs/r11-larger-core-grid-shift.rst). Its sign-off run was still going when this was written; until its
+figures replace them, the table below gives run r09's.
 
 ## Targets
 
