@@ -220,8 +220,56 @@ Next run
 --------
 
 - Global route: derate M2 and M3 more than the upper layers, and judge the change by the overflow and the
-  guides' use of M2 and M3 at global route before any detailed route; look at the column 20 to 80 um from the
-  west edge, where both the overflow and the router's violations lie.
+  guides' use of M2 and M3 at global route before any detailed route.
+- Placement: the worst 20 um square of the router's report (x 60 to 80, y 100 to 120 um) holds 1,592 cells at
+  67% density on the routed layout against 54% over the core: the packer's slot multiplexers (OAI22, OA33,
+  OA22, OR4, AND4) and 502 buffers that repair added there. A square of the same size at x 120 to 140 holds
+  46%. The packer's multiplexer cells need padding or a lower target density of their own, so that repair's
+  buffers do not fill the gaps that global placement left.
 - Clock tree: fewer levels on lclk's gated branches, so that the ungated branch needs fewer delay buffers.
 - Hold: the lclk-to-aclk hold misses at FF in the flow come from two corners in one session; time that crossing
   with one corner loaded.
+
+Why the fabric inputs still miss setup
+--------------------------------------
+
+Sign-off's worst setup path at SS is again a fabric input, now with its three delay cells beside their loads
+(wires of 2 to 4 fF), so the cells' own delay is the cost:
+
+.. code-block:: text
+
+   0.4450    0.9684 v input external delay
+   0.0037    0.9720 v fab_tx_data[382] (in)
+   0.1224    1.0945 v hold14821/Y (HB4xp67_ASAP7_75t_R)
+   0.1438    1.2383 v hold9628/Y (HB4xp67_ASAP7_75t_R)
+   0.0588    1.2971 v input322/Y (BUFx4_ASAP7_75t_L)
+   0.1647    1.4637 v hold13305/Y (HB4xp67_ASAP7_75t_R)
+             -0.19465 ns slack at SS
+
+The same path at FF, one corner in the session, on sign-off's FF parasitics: the port's budget counts from the
+reference register ``u_tx_packer.fresh_entry[0]`` (239 ps), while the entry registers that this port feeds are
+clocked up to 82 ps later (``entry_data[894]`` at 321.6 ps). The first two delay cells (92 ps at FF) are what
+keep hold there (+44 ps); at SS the same cells take 266 ps. The padding follows lclk's skew among the packer's
+entry registers, and the delay cells' SS-to-FF ratio (about 2.7) turns it into setup loss. The cure is the skew,
+not the choice of cell (DR-16, own:clock_lclk).
+
+Sign-off
+--------
+
+``make signoff SIGNOFF_FLAGS=--record`` on the routed layout (started after the detailed route, about 03:54).
+
+.. code-block:: text
+
+   FAIL  slack        61 of 68 items passed, 2424 s
+        fail setup/func/SS: -0.19465 ns (at least 0), fab_tx_data[382] to u_tx_packer.entry_data[2430]$_DFF_P_/D;
+             1188 of 30582 endpoints miss, by 36.53 ns in all
+        fail hold/func/FF: -0.004881 ns (at least 0), u_rx_front.beat_data[14]$_DFF_P_/QN to
+             u_rx_ebuf.u_ebuf_ram_0.u_macro/wdata_in[14]; 5 of 30484 endpoints miss, by 0.01036 ns in all
+   FAIL  ir           2 of 3 items passed, 5676 s
+        fail pending/*: nothing fails under the pending row fpk:ir: remove the row
+   Percentage drop  : 2.10 %   (VDD, 140 mW)
+   Percentage drop  : 2.13 %   (VSS)
+
+Setup at TT and FF, shift-mode setup and removal now pass (r09: -11.5 ps at TT, -86 ps and -115 ps in shift),
+and hold misses by 4.9 ps on five endpoints instead of 124 ps. The static drop meets 3% on both rails (r09:
+8.79% and 9.72%); its pending row is removed. The shift-mode pending rows for removal and setup are removed too.

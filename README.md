@@ -21,8 +21,9 @@ signoff/pending with its figure and cause.
 Run r11 (RTL of commit 0a307fe, flow of 4b944d7) rebuilt the level on a core 9.5% larger, with a denser top power
 mesh, scan port buffers, hold cells beside their loads and a repair stage in shift mode, and reached GDS: setup
 -53.1 ps at SS and shift-mode hold +5.0 ps at FF on the global routes, but 119,491 router violations after three
-passes (runs/r11-larger-core-grid-shift.rst). Its sign-off run was still going when this was written; until its
-figures replace them, the table below gives run r09's.
+passes (runs/r11-larger-core-grid-shift.rst). Its sign-off run had given slack and IR when this was written (rows marked
+r11 below: setup -194.7 ps at SS on fabric inputs, hold -4.9 ps at FF, removal and shift setup met, IR 2.10% and
+2.13%); the other rows still give run r09's figures.
 
 ## Targets
 
@@ -31,9 +32,9 @@ unless stated. Bench, coverage and mutant figures are from the same RTL.
 
 | Target | Limit | Measured | Source | State |
 | --- | --- | --- | --- | --- |
-| Setup, extracted, all modes and corners | 0 ps | func: -199.7 ps SS (1,792 endpoints), -11.5 ps TT (2); shift: -86 ps SS (1) | `signoff` slack | open |
-| Hold, extracted | 0 ps | func: -31 ps SS, -42 ps TT, -51 ps FF (2, 9, 56 endpoints); shift: -124 ps SS, -88 ps FF (scan_in into the first flop) | `signoff` slack | open |
-| Recovery and removal | 0 ps | removal, shift: -115 ps SS (arst_n into the aclk reset synchronizer) | `signoff` slack | open |
+| Setup, extracted, all modes and corners | 0 ps | r11: func and capture -194.7 ps SS (1,188 endpoints, fabric inputs behind hold delay cells); TT, FF and shift pass | `signoff` slack | open |
+| Hold, extracted | 0 ps | r11: -4.9 ps FF in every mode (5 endpoints, register-file write data); SS and TT pass | `signoff` slack | open |
+| Recovery and removal | 0 ps | r11: pass in every mode and corner (r09: -115 ps in shift) | `signoff` slack | met |
 | Transmit throughput | 4.0 cycles per flit | 4.000 | bench run workload | met |
 | Receive throughput | 4.0 cycles per flit | 4.000 | bench run workload | met |
 | Header latency, fabric to PHY | 8 cycles | 8 | bench run latency | met |
@@ -51,7 +52,7 @@ unless stated. Bench, coverage and mutant figures are from the same RTL.
 | Slew and load | Liberty's and the SDC's limits | 1,368 slew pins at SS (worst 6.55 ns on a reset net the route left shorted), 5 delay cells over their load | `signoff` electrical | open |
 | Function and logic on the final netlist | pass | design, bench, coverage, mutants, gatesim (22 items), size, equiv, rtl, structure, crossings pass | `signoff` | met |
 | Idle standard-cell power | at most 15% of full load | 24.0%: 19.27 mW idle against 80.21 mW at full load, TT | `signoff` power on the bench runs `idle` and `workload` | open |
-| Static IR drop | 3% per rail | VDD 8.79% (61.5 mV), VSS 9.72% (68 mV), worst at the elastic buffer's register files | `signoff` ir, fed at a 43.2 um bump array | open |
+| Static IR drop | 3% per rail | r11: VDD 2.10% (14.7 mV), VSS 2.13% (14.9 mV) at 140 mW, worst at register file u_ebuf_ram_5 (r09: 8.79% and 9.72%) | `signoff` ir, fed at 24 + 24 bumps on 16 um pads | met |
 | Clock quality at the ports | port registers within 5% of the period of the mean arrival, clock slew 60 ps | lclk port skew 77.7 ps at SS (139 of 5,111 port registers over); clock slew 130 ps at TT on 11 pins | `signoff` clocks | open |
 | Constraints | no easier than the specification, nothing unconstrained, every exception with a reason | pass | `signoff` sdc, constrained, exceptions | met |
 | Macro power in the IR run | 4 mW per replay SRAM, 1.5 mW per register file | 4.05 mW and 6.21 to 6.31 mW | scripts/macro_power.py | met |
