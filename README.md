@@ -39,12 +39,12 @@ unless stated. Bench, coverage and mutant figures are from the same RTL.
 | Receive throughput | 4.0 cycles per flit | 4.000 | bench run workload | met |
 | Header latency, fabric to PHY | 8 cycles | 8 | bench run latency | met |
 | Receive latency, PHY to fabric | 13 cycles | 10 | bench run latency | met |
-| Cells as placed | about 50,000 | 89,861 with taps and port buffers | run r09 | open |
-| Utilization | 54% | 55% placed, 58.4% routed (cells and macros over the core) | scripts/utilization.py | open |
-| Core aspect (height / width) | about 1.5 | 1.505 | scripts/utilization.py | met |
-| SLVT share | at most 28% of cells | 15.3% of 92,249 cells | scripts/slvt_share.py | met |
-| Skew within a domain | 80 ps | lclk 157 / 133 / 121 ps at SS / TT / FF; rclk 46 / 41 / 39; aclk 24 / 24 / 25 | scripts/clock_report.tcl on extracted parasitics | open (lclk) |
-| Insertion delay | 350 ps lclk and rclk, 420 ps aclk | lclk 615 / 471 / 393 ps; rclk 384 / 288 / 236; aclk 563 / 419 / 341 | scripts/clock_report.tcl | open (SS; lclk at TT and FF) |
+| Cells as placed | about 50,000 | r11: 92,406 with taps and port buffers (93,986 routed, fill and taps left out) | run r11 | open |
+| Utilization | 54% | r11: 53.5% routed (cells and macros over the core; r09: 58.4%) | scripts/utilization.py | met |
+| Core aspect (height / width) | about 1.5 | r11: 1.500 (core 168.48 x 252.72 um) | scripts/utilization.py | met |
+| SLVT share | at most 28% of cells | r11: 15.1% of 93,986 cells | scripts/slvt_share.py | met |
+| Skew within a domain | 80 ps | r11: lclk 197 / 139 ps at SS / FF; rclk 63 / 38; aclk 48 / 32 | scripts/clock_report.tcl on extracted parasitics | open (lclk) |
+| Insertion delay | 350 ps lclk and rclk, 420 ps aclk | r11: lclk 611 / 385 ps at SS / FF; rclk 395 / 242; aclk 565 / 335 | scripts/clock_report.tcl | open (SS; lclk at FF) |
 | Global-route overflow | none | 2,368 after 8 iterations (r08: 38,557) | run r09 | open |
 | Detailed route | no violation | 82,705 after two iterations (capped; r08: 173,706) | run r09 | open |
 | LVS | no open or short | 1,330 shorts | `signoff` lvs | open |
