@@ -101,14 +101,17 @@ misses a target, and moderate otherwise.
        strap across a column then takes a quarter of the IR budget.
      - serious
      - The IR run takes the macros' Liberty power. An own check confirms each macro's power there is at least its
-       specified figure. M5 and M6 straps are denser over the register files. The power run on run r08's layout
+       specified figure. M5 straps are denser over the register files, and the top mesh (M8, M9) is dense
+       everywhere. The power run on run r08's layout
        gave each register file 6.2 mW from Liberty, as expected, but each replay SRAM only 3.15 mW, under its 4 mW;
        so 0.9 mW is added to each replay SRAM (``power.macro_mw`` in signoff/fpk.toml) and nothing to the register
        files.
      - ``signoff`` power on run r08 (figures above). Run r09: the IR run gives each replay SRAM 4.05 mW and each
-       register file 6.2 mW, and scripts/macro_power.py passes. Open: the drop on VDD is 8.79%, worst at the
-       register files (50 mW in a 73 x 56 um block), so the denser straps there are not enough; more feed points
-       and straps over the elastic buffer are the next step
+       register file 6.2 mW, and scripts/macro_power.py passes; but the drop on VDD is 8.79%, worst at the
+       register files (50 mW in a 73 x 56 um block). Run r11 puts the M8 and M9 straps every 10.8 um per rail
+       (was 21.6) and feeds each bump over a 16 um pad on two straps: 2.10% (VDD) and 2.13% (VSS) at 140 mW,
+       worst still at a register file (``u_ebuf_ram_5``), within the 3% limit. Own M6 straps over the register
+       files were tried in r11 and taken out, since they cut the outer columns off VDD (PSM-0069)
    * - DR-12
      - With ``test_mode`` as its test enable, the aclk gate passes every lclk pulse in capture while timing assumes
        1777.8 ps.

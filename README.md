@@ -45,20 +45,20 @@ unless stated. Bench, coverage and mutant figures are from the same RTL.
 | SLVT share | at most 28% of cells | r11: 15.1% of 93,986 cells | scripts/slvt_share.py | met |
 | Skew within a domain | 80 ps | r11: lclk 197 / 139 ps at SS / FF; rclk 63 / 38; aclk 48 / 32 | scripts/clock_report.tcl on extracted parasitics | open (lclk) |
 | Insertion delay | 350 ps lclk and rclk, 420 ps aclk | r11: lclk 611 / 385 ps at SS / FF; rclk 395 / 242; aclk 565 / 335 | scripts/clock_report.tcl | open (SS; lclk at FF) |
-| Global-route overflow | none | 2,368 after 8 iterations (r08: 38,557) | run r09 | open |
-| Detailed route | no violation | 82,705 after two iterations (capped; r08: 173,706) | run r09 | open |
-| LVS | no open or short | 1,330 shorts | `signoff` lvs | open |
-| DRC | no marker beyond a stock block's | 17 of 20 rules fail, around (83, 80) um | `signoff` drc | open |
-| Slew and load | Liberty's and the SDC's limits | 1,368 slew pins at SS (worst 6.55 ns on a reset net the route left shorted), 5 delay cells over their load | `signoff` electrical | open |
-| Function and logic on the final netlist | pass | design, bench, coverage, mutants, gatesim (22 items), size, equiv, rtl, structure, crossings pass | `signoff` | met |
+| Global-route overflow | none | r11: 1,319 after 8 iterations (r09: 2,368), in one column 20 to 84 um from the west edge | run r11 | open |
+| Detailed route | no violation | r11: 119,491 after three passes (r09: 82,705 after two) | run r11 | open |
+| LVS | no open or short | r11: 1,036 shorts (r09: 1,330) | `signoff` lvs | open |
+| DRC | no marker beyond a stock block's | r11: 16 of 19 items fail, most around (78 to 85, 79 to 86) um | `signoff` drc | open |
+| Slew and load, port buffers | Liberty's and the SDC's limits, a buffer at every port | r11: 1,883 slew pins at SS (worst 22.9 ns on a reset net the route left shorted); port buffers and loads pass | `signoff` electrical | open |
+| Function and logic on the final netlist | pass | r11: design, bench, coverage, mutants, gatesim (22 items), size, equiv, rtl, structure, crossings pass | `signoff` | met |
 | Idle standard-cell power | at most 15% of full load | 24.0%: 19.27 mW idle against 80.21 mW at full load, TT | `signoff` power on the bench runs `idle` and `workload` | open |
 | Static IR drop | 3% per rail | r11: VDD 2.10% (14.7 mV), VSS 2.13% (14.9 mV) at 140 mW, worst at register file u_ebuf_ram_5 (r09: 8.79% and 9.72%) | `signoff` ir, fed at 24 + 24 bumps on 16 um pads | met |
-| Clock quality at the ports | port registers within 5% of the period of the mean arrival, clock slew 60 ps | lclk port skew 77.7 ps at SS (139 of 5,111 port registers over); clock slew 130 ps at TT on 11 pins | `signoff` clocks | open |
-| Constraints | no easier than the specification, nothing unconstrained, every exception with a reason | pass | `signoff` sdc, constrained, exceptions | met |
-| Macro power in the IR run | 4 mW per replay SRAM, 1.5 mW per register file | 4.05 mW and 6.21 to 6.31 mW | scripts/macro_power.py | met |
+| Clock quality at the ports | port registers within 5% of the period of the mean arrival, clock slew 60 ps | r11: lclk port skew 86.1 ps at SS (16 of 5,111 port registers over; r09: 139); clock slew 126 ps at TT on 12 pins | `signoff` clocks | open |
+| Constraints | no easier than the specification, nothing unconstrained, every exception with a reason | r11: pass | `signoff` sdc, constrained, exceptions | met |
+| Macro power in the IR run | 4 mW per replay SRAM, 1.5 mW per register file | r11: 4.05 mW and 6.2 mW | scripts/macro_power.py | met |
 | OCC pulses and aclk | exactly the programmed full-width pulses | pass | scripts/occ_sim.sh | met |
 | No unknown control output after reset | none | pass | scripts/four_state.sh | met |
-| Scan shift through every chain | whole pattern out | pass, 16 chains, 14,681 flops, routed netlist | scripts/scan_shift.sh | met |
+| Scan shift through every chain | whole pattern out | r11: pass, 16 chains, 14,681 flops, routed netlist | scripts/scan_shift.sh | met |
 | Coverage, lines and branches | 90% | 99.8% and 99.6% | `signoff` coverage | met |
 
 ## What is closed and what is open
