@@ -273,3 +273,66 @@ Sign-off
 Setup at TT and FF, shift-mode setup and removal now pass (r09: -11.5 ps at TT, -86 ps and -115 ps in shift),
 and hold misses by 4.9 ps on five endpoints instead of 124 ps. The static drop meets 3% on both rails (r09:
 8.79% and 9.72%); its pending row is removed. The shift-mode pending rows for removal and setup are removed too.
+
+The rest of the run, as far as it had reported (the routing check was still going through its tiles):
+
+.. code-block:: text
+
+   OPEN  lvs          6 of 7 items passed, 924 s
+        fail shorts: 1036 shorts: VDD to VSS to _000949_ to _001075_, _022628_ to fab_rx_credit[3], ...
+   OPEN  drc          3 of 19 items passed, 1412 s
+        fail rule/M4.S.2: 2652 of 'Min. horizontal spacing between M4 : 40nm' at (83.72, 85.16) in fpk, ...
+        fail rule/M5.S.2: 1283 ...   fail rule/M4.AUX.3: 718 ...   fail rule/M4.S.1: 598 ...
+   OPEN  electrical   10 of 19 items passed, 2417 s
+        fail slew/func/SS: 1883 pins over; worst u_clock_reset.u_aclk_reset_sync.u_sync_clear_1/RESETN 22.92 ns
+   OPEN  clocks       18 of 27 items passed, 8532 s
+        fail port_skew/func/SS/lclk: 0.086146 ns (at most 0.044445), u_link_ctl.idle_count[11]$_DFF_P_/CLK at
+             0.5686, mean 0.4824; 16 of 5111 port registers over
+        fail slew/func/TT: 126.36 ps (at most 60), u_link_ctl.refresh_due$_SDFFE_PP0P_/CLK; 12 of 14731 pins over
+   PASS  grid, macros, corners, parasitics, power, sdc, constrained, exceptions, placement, and every function
+         and logic check (design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings)
+
+Own checks on the routed layout (scripts run by hand with the sign-off run's parasitics while it finished):
+
+.. code-block:: text
+
+   utilization PASS 53.5% within 54 +/- 3 points, aspect 1.500 within 1.4 to 1.6
+   slvt_share PASS 15.1% of 93986 cells (SLVT 14176, LVT 24311, RVT 55499), limit 28%
+   scan_shift PASS chains 16 flops 14681
+   macro_power PASS 10 macros at or above their figures   (replay SRAMs 4.054 mW, register files 6.2 mW)
+   clock_lclk FAIL skew 197 ps insertion 611 ps   (slow corner; latest u_link_ctl.idle_count[11])
+   clock_rclk FAIL skew 63 ps insertion 395 ps    (slow)
+   clock_aclk FAIL skew 48 ps insertion 565 ps    (slow)
+   clock_lclk FAIL skew 139 ps insertion 385 ps   (fast)
+   clock_rclk PASS skew 38 ps insertion 242 ps    (fast)
+   clock_aclk PASS skew 32 ps insertion 335 ps    (fast)
+
+The typical corner's clock report needs the TT copies of the sequential libraries that ``make own-signoff``
+builds; it was not run by hand.
+
+The routing check and the verdict came last:
+
+.. code-block:: text
+
+   OPEN  routing      3 of 42 items passed, 10612 s
+        rules/Short/M2 6913, rules/Short/M3 7234, rules/Lef58EolKeepOut/M2 5819, /M3 5871, /M4 5013,
+        rules/Lef58CutSpacingTable/V3 3629, /V4 3213, rules/Cut_Short/V2 1216, ... shorts: 30,325 pairs
+   N/A   record       23 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL fpk (not signed off): 21 passed; failed: ir, slack; open: routing, drc, lvs, clocks, electrical;
+        not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+ir and slack fail only on three pending rows under which nothing failed any more (IR, shift removal, shift
+setup); the rows are removed, and every other miss is open under its row. runs/signoff.csv now holds this run's
+figures (setup -0.194651 ns, hold -0.004881 ns, power 140.244 mW, core 42,578.3 um2, wire 1.49322 m).
+
+Idle power, from a ``signoff --only power -D power_test=idle`` run on the same layout and the sign-off run's
+workload power (scripts/idle_power.py):
+
+.. code-block:: text
+
+   idle_power_ratio_pct 14.2
+   idle_power PASS standard cells 11.691 mW idle against 82.190 mW at full load (totals with macros 25.974 and
+        140.244 mW), limit 15%
+
+r09 read 24.0% (19.27 mW idle): loading zeros into rx_front's input register while ``phy_rx_valid`` is low
+removed most of the standby switching behind it.

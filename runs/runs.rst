@@ -126,7 +126,7 @@ overflow and DRC come from stages that these runs did not reach yet.
      - -1.53 after the repair on global routes
      - -7.3 SS, -115.8 FF after the repair on global routes; shift mode +15.1 SS, +5.0 FF after its repair
      - 1,319 (8 iterations)
-     - 119,491 router violations after three passes
+     - 119,491 router violations after three passes, 1,036 LVS shorts; sign-off FAIL, 21 checks pass
      - 92,406 placed, 93,986 routed (fill and taps left out)
      - 22,781 with macros after the shift repair (53.5%)
      - r11-larger-core-grid-shift.rst

@@ -10,35 +10,33 @@ holds configuration and error counters. The block is flat in ASAP7 with ten SRAM
 
 ![Routed layout, run r11 (M2 to M7)](runs/r11-routed.png)
 
-The design is not signed off. The RTL is frozen at commit 17dd748. The flow runs from RTL through the clock tree,
-global routing, a repair stage on the global routes, a detailed route capped at two iterations, fill and GDS, and
-`signoff run signoff/fpk.toml --record` has been run on that GDS (run r09): SIGNOFF FAIL, with routing, IR, DRC,
-LVS, slack, clocks and electrical failing and 21 checks passing. The global route now overflows by 2,368 (was
-38,557), but the detailed route still ends with 82,705 violations, mostly on M2 to M4, so LVS and DRC fail; setup
-misses at SS and hold at FF, and the clock tree misses its insertion budget. Every miss of that run is listed in
-signoff/pending with its figure and cause.
-
-Run r11 (RTL of commit 0a307fe, flow of 4b944d7) rebuilt the level on a core 9.5% larger, with a denser top power
-mesh, scan port buffers, hold cells beside their loads and a repair stage in shift mode, and reached GDS: setup
--53.1 ps at SS and shift-mode hold +5.0 ps at FF on the global routes, but 119,491 router violations after three
-passes (runs/r11-larger-core-grid-shift.rst). Its sign-off run had given slack and IR when this was written (rows marked
-r11 below: setup -194.7 ps at SS on fabric inputs, hold -4.9 ps at FF, removal and shift setup met, IR 2.10% and
-2.13%); the other rows still give run r09's figures.
+The design is not signed off. The RTL is frozen at commit 17dd748; one change since, with its reason, is commit
+0a307fe (the receive input register loads zeros while the PHY's valid is low, for idle power). The flow runs from
+RTL through scan, the clock tree, global routing, repair stages on the global routes in functional and shift
+mode, a detailed route capped at three passes, fill and GDS, and `make signoff SIGNOFF_FLAGS=--record` has been
+run on that GDS (run r11, RTL 0a307fe, flow 4b944d7; runs/signoff.csv holds its figures): SIGNOFF FAIL, 21
+checks passing. Routing, DRC, LVS, clocks and electrical are open under their pending rows; ir and slack failed
+only because three pending rows (IR, shift removal, shift setup) no longer had a miss under them, and those rows
+are removed. What misses: the detailed route ends with 119,491 violations (so LVS shorts, DRC and a shorted reset
+net's slew), setup at SS on fabric inputs by 194.7 ps, hold at FF by 4.9 ps on five register-file inputs, and
+lclk's skew, insertion and port skew. Static IR drop (2.10% and 2.13%), utilization (53.5%), idle power (14.2%),
+shift-mode timing and the port buffers now pass. Every miss is listed in signoff/pending with its figure and
+cause; runs/r11-larger-core-grid-shift.rst has the diagnosis and the next run's changes.
 
 ## Targets
 
-Figures come from run r09 (RTL and flow of commit 17dd748, detailed route capped by commit 9e321ec), SS corner
-unless stated. Bench, coverage and mutant figures are from the same RTL.
+Figures marked r11 come from run r11 (RTL of commit 0a307fe, flow of commit 4b944d7), SS corner unless stated;
+bench, coverage and mutant figures are from the same RTL. Rows without a mark are unchanged from run r09.
 
 | Target | Limit | Measured | Source | State |
 | --- | --- | --- | --- | --- |
 | Setup, extracted, all modes and corners | 0 ps | r11: func and capture -194.7 ps SS (1,188 endpoints, fabric inputs behind hold delay cells); TT, FF and shift pass | `signoff` slack | open |
 | Hold, extracted | 0 ps | r11: -4.9 ps FF in every mode (5 endpoints, register-file write data); SS and TT pass | `signoff` slack | open |
 | Recovery and removal | 0 ps | r11: pass in every mode and corner (r09: -115 ps in shift) | `signoff` slack | met |
-| Transmit throughput | 4.0 cycles per flit | 4.000 | bench run workload | met |
-| Receive throughput | 4.0 cycles per flit | 4.000 | bench run workload | met |
-| Header latency, fabric to PHY | 8 cycles | 8 | bench run latency | met |
-| Receive latency, PHY to fabric | 13 cycles | 10 | bench run latency | met |
+| Transmit throughput | 4.0 cycles per flit | r11: 4.000 | bench run workload | met |
+| Receive throughput | 4.0 cycles per flit | r11: 4.000 | bench run workload | met |
+| Header latency, fabric to PHY | 8 cycles | r11: 8 | bench run latency | met |
+| Receive latency, PHY to fabric | 13 cycles | r11: 10 | bench run latency | met |
 | Cells as placed | about 50,000 | r11: 92,406 with taps and port buffers (93,986 routed, fill and taps left out) | run r11 | open |
 | Utilization | 54% | r11: 53.5% routed (cells and macros over the core; r09: 58.4%) | scripts/utilization.py | met |
 | Core aspect (height / width) | about 1.5 | r11: 1.500 (core 168.48 x 252.72 um) | scripts/utilization.py | met |
@@ -51,7 +49,7 @@ unless stated. Bench, coverage and mutant figures are from the same RTL.
 | DRC | no marker beyond a stock block's | r11: 16 of 19 items fail, most around (78 to 85, 79 to 86) um | `signoff` drc | open |
 | Slew and load, port buffers | Liberty's and the SDC's limits, a buffer at every port | r11: 1,883 slew pins at SS (worst 22.9 ns on a reset net the route left shorted); port buffers and loads pass | `signoff` electrical | open |
 | Function and logic on the final netlist | pass | r11: design, bench, coverage, mutants, gatesim (22 items), size, equiv, rtl, structure, crossings pass | `signoff` | met |
-| Idle standard-cell power | at most 15% of full load | 24.0%: 19.27 mW idle against 80.21 mW at full load, TT | `signoff` power on the bench runs `idle` and `workload` | open |
+| Idle standard-cell power | at most 15% of full load | r11: 14.2%: 11.69 mW idle against 82.19 mW at full load, TT (r09: 24.0%) | `signoff` power on the bench runs `idle` and `workload` | met |
 | Static IR drop | 3% per rail | r11: VDD 2.10% (14.7 mV), VSS 2.13% (14.9 mV) at 140 mW, worst at register file u_ebuf_ram_5 (r09: 8.79% and 9.72%) | `signoff` ir, fed at 24 + 24 bumps on 16 um pads | met |
 | Clock quality at the ports | port registers within 5% of the period of the mean arrival, clock slew 60 ps | r11: lclk port skew 86.1 ps at SS (16 of 5,111 port registers over; r09: 139); clock slew 126 ps at TT on 12 pins | `signoff` clocks | open |
 | Constraints | no easier than the specification, nothing unconstrained, every exception with a reason | r11: pass | `signoff` sdc, constrained, exceptions | met |
@@ -59,31 +57,36 @@ unless stated. Bench, coverage and mutant figures are from the same RTL.
 | OCC pulses and aclk | exactly the programmed full-width pulses | pass | scripts/occ_sim.sh | met |
 | No unknown control output after reset | none | pass | scripts/four_state.sh | met |
 | Scan shift through every chain | whole pattern out | r11: pass, 16 chains, 14,681 flops, routed netlist | scripts/scan_shift.sh | met |
-| Coverage, lines and branches | 90% | 99.8% and 99.6% | `signoff` coverage | met |
+| Coverage, lines and branches | 90% | r11: 99.8% and 99.6% (mutants 29 of 30, control 19 of 20) | `signoff` coverage | met |
 
 ## What is closed and what is open
 
 Closed: the specification (doc/), the protocol models (`make model`), the RTL of every unit, frozen at commit
-17dd748 (since then an RTL change needs a reason from a report, a review or a failing test, written in its
-commit), the testbench with eleven runs that all pass (coverage 99.8% of lines and 99.6% of branches, mutants 29 of
-30 and 19 of 20), the constraints for the three modes, 16 scan chains that shift whole on the routed netlist, and
-the flow stages from synthesis to GDS with the hand-off views (`make views`). The OCC and four-state simulations
-pass.
+17dd748 with one change since (0a307fe, its reason in the commit; since the freeze an RTL change needs a reason
+from a report, a review or a failing test), the testbench with eleven runs that all pass (coverage 99.8% of lines
+and 99.6% of branches, mutants 29 of 30 and 19 of 20), the constraints for the three modes, 16 scan chains that
+shift whole on the routed netlist, and the flow stages from synthesis to GDS with the hand-off views
+(`make views`). On run r11's layout these targets are met: static IR drop (2.10% and 2.13%), utilization (53.5%),
+idle power (14.2%), SLVT share, macro power, recovery and removal, setup at TT and FF and in shift mode, port
+buffers, constraints, and the function and logic checks on the final netlist. The OCC and four-state simulations
+pass on the RTL of 0a307fe (CI).
 
-Open (each sign-off and own-check miss has its row in signoff/pending): a detailed route without violations,
-and with it LVS, DRC and the slew on the reset nets; setup at SS (fabric inputs padded with weak delay cells, the
-packer's beat registers); hold and removal in shift mode and a few hold links in func; utilization (58.4% against
-at most 57%); lclk skew and every domain's insertion at SS; static IR drop (8.79% VDD and 9.72% VSS against 3%); lclk's port skew and clock slew; idle power (24%
-against 15%: the receive front end's input register and CRC switch in standby on the PHY's idle data). Also open,
-without a check of their own: the cell count (1.8 times the planned 50,000) and the trunks' non-default rule
-(DR-10), which the global router still cannot keep. Run r10 tried a core 4% larger up to global route (overflow 1,032 against 2,368, setup -138 against -196 ps
-there, 56% utilization); the next run adopts it (about 56% routed at r09's cell area,
-with room on M2 to M4), pads the fabric inputs with buffers instead of delay cells, adds feed points and straps
-over the register files, and makes the receive input register load zeros while `phy_rx_valid` is low.
+Open (each sign-off and own-check miss has its row in signoff/pending):
+- a detailed route without violations (119,491 after three passes, the last gaining nothing), and with it LVS
+  (1,036 shorts), DRC, the routing check and the slew on a shorted reset net. The violations and the global
+  route's overflow lie in one column 20 to 80 um from the west edge, where the packer's slot multiplexers and
+  repair buffers reach 67% local density; the next run derates M2 and M3 at global route and pads those cells,
+  judged at global route before routing in detail;
+- setup at SS (-194.7 ps on fabric inputs, whose hold padding follows lclk's skew among the packer's entry
+  registers) and hold at FF (-4.9 ps on five register-file write-data inputs);
+- lclk's skew (197 ps at SS), every domain's insertion at SS and lclk's at FF, lclk's port skew (86 ps) and
+  clock slew at TT: the ungated lclk branch carries twelve delay buffers to meet the gated branches;
+- without a check of their own: the cell count (94,000 routed against the planned 50,000) and the trunks'
+  non-default rule (DR-10), which the global router still cannot keep.
 
-No figure here is from a clean route: timing, power and IR are on the parasitics that the sign-off command extracted
-from run r09's routed layout, which still has violations. The `signoff` command is used as installed; no item is
-pending against the tool itself.
+No figure here is from a clean route: timing, power and IR are on the parasitics that the sign-off command
+extracted from run r11's routed layout, which still has violations. The `signoff` command is used as installed;
+no item is pending against the tool itself.
 
 ## Running
 
