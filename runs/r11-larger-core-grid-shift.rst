@@ -307,8 +307,16 @@ Own checks on the routed layout (scripts run by hand with the sign-off run's par
    clock_rclk PASS skew 38 ps insertion 242 ps    (fast)
    clock_aclk PASS skew 32 ps insertion 335 ps    (fast)
 
-The typical corner's clock report needs the TT copies of the sequential libraries that ``make own-signoff``
-builds; it was not run by hand.
+The typical corner's clock report came with ``make own-signoff`` after the sign-off run, with the OCC and
+four-state simulations:
+
+.. code-block:: text
+
+   clock_lclk FAIL skew 160 ps insertion 466 ps   (typical)
+   clock_rclk PASS skew 46 ps insertion 296 ps    (typical)
+   clock_aclk PASS skew 38 ps insertion 417 ps    (typical)
+   occ_pulses PASS captures 11 aclk_out_min_period_ps 1777.80
+   four_state PASS unknown_samples 0 of 920, axi_responses 7, messages 8, beats 32, delivered 8
 
 The routing check and the verdict came last:
 

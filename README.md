@@ -41,8 +41,8 @@ bench, coverage and mutant figures are from the same RTL. Rows without a mark ar
 | Utilization | 54% | r11: 53.5% routed (cells and macros over the core; r09: 58.4%) | scripts/utilization.py | met |
 | Core aspect (height / width) | about 1.5 | r11: 1.500 (core 168.48 x 252.72 um) | scripts/utilization.py | met |
 | SLVT share | at most 28% of cells | r11: 15.1% of 93,986 cells | scripts/slvt_share.py | met |
-| Skew within a domain | 80 ps | r11: lclk 197 / 139 ps at SS / FF; rclk 63 / 38; aclk 48 / 32 | scripts/clock_report.tcl on extracted parasitics | open (lclk) |
-| Insertion delay | 350 ps lclk and rclk, 420 ps aclk | r11: lclk 611 / 385 ps at SS / FF; rclk 395 / 242; aclk 565 / 335 | scripts/clock_report.tcl | open (SS; lclk at FF) |
+| Skew within a domain | 80 ps | r11: lclk 197 / 160 / 139 ps at SS / TT / FF; rclk 63 / 46 / 38; aclk 48 / 38 / 32 | scripts/clock_report.tcl on extracted parasitics | open (lclk) |
+| Insertion delay | 350 ps lclk and rclk, 420 ps aclk | r11: lclk 611 / 466 / 385 ps at SS / TT / FF; rclk 395 / 296 / 242; aclk 565 / 417 / 335 | scripts/clock_report.tcl | open (SS; lclk at TT and FF) |
 | Global-route overflow | none | r11: 1,319 after 8 iterations (r09: 2,368), in one column 20 to 84 um from the west edge | run r11 | open |
 | Detailed route | no violation | r11: 119,491 after three passes (r09: 82,705 after two) | run r11 | open |
 | LVS | no open or short | r11: 1,036 shorts (r09: 1,330) | `signoff` lvs | open |
@@ -54,8 +54,8 @@ bench, coverage and mutant figures are from the same RTL. Rows without a mark ar
 | Clock quality at the ports | port registers within 5% of the period of the mean arrival, clock slew 60 ps | r11: lclk port skew 86.1 ps at SS (16 of 5,111 port registers over; r09: 139); clock slew 126 ps at TT on 12 pins | `signoff` clocks | open |
 | Constraints | no easier than the specification, nothing unconstrained, every exception with a reason | r11: pass | `signoff` sdc, constrained, exceptions | met |
 | Macro power in the IR run | 4 mW per replay SRAM, 1.5 mW per register file | r11: 4.05 mW and 6.2 mW | scripts/macro_power.py | met |
-| OCC pulses and aclk | exactly the programmed full-width pulses | pass | scripts/occ_sim.sh | met |
-| No unknown control output after reset | none | pass | scripts/four_state.sh | met |
+| OCC pulses and aclk | exactly the programmed full-width pulses | r11 RTL: pass | scripts/occ_sim.sh | met |
+| No unknown control output after reset | none | r11 RTL: pass | scripts/four_state.sh | met |
 | Scan shift through every chain | whole pattern out | r11: pass, 16 chains, 14,681 flops, routed netlist | scripts/scan_shift.sh | met |
 | Coverage, lines and branches | 90% | r11: 99.8% and 99.6% (mutants 29 of 30, control 19 of 20) | `signoff` coverage | met |
 
@@ -69,7 +69,7 @@ shift whole on the routed netlist, and the flow stages from synthesis to GDS wit
 (`make views`). On run r11's layout these targets are met: static IR drop (2.10% and 2.13%), utilization (53.5%),
 idle power (14.2%), SLVT share, macro power, recovery and removal, setup at TT and FF and in shift mode, port
 buffers, constraints, and the function and logic checks on the final netlist. The OCC and four-state simulations
-pass on the RTL of 0a307fe (CI).
+pass on the RTL of 0a307fe.
 
 Open (each sign-off and own-check miss has its row in signoff/pending):
 - a detailed route without violations (119,491 after three passes, the last gaining nothing), and with it LVS
