@@ -33,7 +33,7 @@ model:
 	bash model/run_models.sh $(BUILD)/model
 
 ref-tests:
-	python3 -m pytest -q model
+	python3 -m pytest -q model tests
 
 # OWN CHECKS
 occ:

@@ -10,11 +10,9 @@ set_propagated_clock [all_clocks]
 # leaves on M6 and M7. r11's router left 165,265 violations after its initial pass, 118,317 after the first
 # repair iteration and 119,491 after the second (45, 35 and 35 minutes at 14 threads), and stopped there. The
 # first two repair iterations rip up with small offsets only; the schedule's later iterations raise the cost of
-# each marker, so r12 and r13 ran one more. r13's four passes left 141,529, 70,129, 67,913 and 25,501 (33, 31,
-# 28 and 26 minutes): the fourth pass took 62% off, and what is left sits in a few squares, which later passes
-# rework alone. The router now runs eight passes (about 3 to 3.5 hours at 14 threads).
+# each marker, so the router now runs one more (four passes, about 2.5 hours at 14 threads).
 set_routing_layers -signal M2-M7 -clock M6-M7
-detailed_route -droute_end_iter 7 \
+detailed_route -droute_end_iter 3 \
   -output_drc $build/9_route.drc.rpt -drc_report_iter_step 1 -verbose 1
 
 check_antennas -verbose

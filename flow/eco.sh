@@ -1,0 +1,56 @@
+#!/bin/bash
+# TIMING ECO STAGE: extraction, one session per corner and mode to probe the hold cells, the choice of the
+# cells to remove, then the edit and route session (flow/eco.tcl). Each step fails the stage on any error.
+set -euo pipefail
+build=$FLOW_BUILD
+threads=${ECO_THREADS:-14}
+export ECO_INPUT=$build/9_route.odb
+export ECO_SPEF=$build/10_eco.spef
+openroad -no_init -no_splash -exit -threads 4 -log $build/10_eco.extract.log flow/eco_extract.tcl > /dev/null
+test -s $ECO_SPEF
+
+mkdir -p $build/eco
+rm -f $build/eco/*.tsv
+for corner in slow typical fast; do
+  pids=()
+  for mode in func capture shift; do
+    ECO_CORNER=$corner ECO_MODE=$mode ECO_OUT=$build/eco/${corner}_$mode.tsv FLOW_THREADS=1 \
+      openroad -no_init -no_splash -exit -threads 1 -log $build/eco/${corner}_$mode.log flow/eco_probe.tcl \
+      > /dev/null &
+    pids+=($!)
+  done
+  for pid in "${pids[@]}"; do
+    wait $pid
+  done
+done
+python3 flow/eco_select.py $build/eco $build/10_eco.remove $build/10_eco.hold $build/10_eco.select.rpt
+
+ECO_LIST=$build/10_eco.remove ECO_HOLD=$build/10_eco.hold FLOW_THREADS=4 \
+  openroad -no_init -no_splash -exit -threads 4 -log $build/10_eco.log flow/eco.tcl > /dev/null
+test -s $build/10_eco_edit.odb
+
+# Detailed route, again with the net of each pin that the router finds without access point stripped. Four
+# iterations (0 to 3): on r13's database the first three, in incremental mode, took 11, 8 and 4 minutes at 14
+# threads and ended at 57,716, 24,811 and 23,798 violations, the fourth took 12 to 12,077, and the fifth had not
+# passed 40% of its windows after 15 minutes (runs/r14-timing-eco.rst).
+export ECO_EDIT=$build/10_eco_edit.odb ECO_STRIP=$build/10_eco.strip ECO_DRT_END=${ECO_DRT_END:-3}
+export ECO_DRC=$build/10_eco.drc.rpt ECO_ROUTED=$build/10_eco.odb
+: > $ECO_STRIP
+rm -f $ECO_ROUTED
+for attempt in 1 2 3 4 5 6 7 8; do
+  log=$build/10_eco.route$attempt.log
+  if FLOW_THREADS=$threads openroad -no_init -no_splash -exit -threads $threads -log $log flow/eco_route.tcl \
+      > /dev/null; then
+    break
+  fi
+  pin=$(sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $log | head -1)
+  if [ -z "$pin" ]; then
+    echo "eco: detailed route failed without DRT-1231, see $log" >&2
+    exit 1
+  fi
+  ECO_PIN="$pin" ECO_INPUT=$ECO_EDIT FLOW_THREADS=1 openroad -no_init -no_splash -exit -threads 1 \
+    -log $build/10_eco.pin$attempt.log flow/eco_pin_net.tcl > /dev/null
+  sed -n 's/^eco_pin_net: //p' $build/10_eco.pin$attempt.log >> $ECO_STRIP
+  echo "eco: attempt $attempt stopped at $pin; nets to strip: $(tr '\n' ' ' < $ECO_STRIP)"
+done
+test -s $ECO_ROUTED

@@ -1,0 +1,162 @@
+# TIMING ECO ON THE ROUTED DATABASE
+# The flow repaired hold on global routes with the slow and the fast corner in one session. There aclk's latency
+# mixes the corners, and each port budget's reference register and its capture registers moved between that
+# estimate and the routed wires, so some hold cells now sit on paths that miss setup at the slow corner: r13's
+# sign-off found -197.8 ps on fabric inputs into the transmit packer's entry registers (three HB4 cells) and
+# -171 ps on AXI inputs (two). eco_select.py chose, from one-corner sessions of eco_probe.tcl at every corner
+# and in every mode, the hold cells that setup-critical paths can lose while hold keeps its margin. This
+# session removes them, puts a delay cell in front of each hold miss, resizes the rest of the setup misses at
+# the slow corner on extracted parasitics, lets only new and resized cells move, strips the wires of every net
+# whose pins changed and routes those nets in the global router's incremental mode. eco_route.tcl then hands
+# the whole database to the detailed router, which reroutes the stripped nets and goes on repairing the
+# violations that the first route left.
+set input $::env(ECO_INPUT)
+set corners {slow}
+source flow/corners.tcl
+read_spef $::env(ECO_SPEF)
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set_routing_layers -signal M2-M7 -clock M6-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+puts [format "eco: before, slow setup %.1f ps, %d endpoints below zero" [worst_slack -max] \
+  [sta::endpoint_violation_count max]]
+
+# Every instance's master and place, to find what the edits moved.
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+# REMOVAL
+set names {}
+set handle [open $::env(ECO_LIST)]
+while {[gets $handle line] >= 0} {
+  if {$line ne ""} { lappend names $line }
+}
+close $handle
+set touched [dict create]
+set removed {}
+foreach name $names {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco: no instance $name"
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] 1
+    }
+  }
+  lappend removed $name
+}
+# remove_buffers with no argument strips every buffer, the clock tree too.
+if {[llength $removed] > 0} {
+  remove_buffers {*}$removed
+}
+puts "eco: removed [llength $removed] hold cells"
+
+# HOLD: a delay cell in front of each endpoint that a one-corner session found below zero (r13: the first flop
+# of scan chain 15 in shift mode, -9.3 ps at SS). HB2 gives about 40 ps at the slow corner and 15 at the fast
+# one. An endpoint whose setup slack here is under 150 ps is left as it is and reported.
+set handle [open $::env(ECO_HOLD)]
+set inserted 0
+unset_dont_use HB2xp67_ASAP7_75t_R
+while {[gets $handle line] >= 0} {
+  lassign [split $line \t] name slack
+  if {$name eq ""} continue
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1 || [get_full_name $pin] ne $name} {
+    error "eco: hold endpoint $name matches [llength $pin] pins"
+  }
+  set setup [get_property $pin slack_max]
+  if {$setup ne "INF" && $setup < 150} {
+    puts "eco: hold miss at $name ($slack ps) kept, setup slack $setup ps"
+    continue
+  }
+  set net [get_nets -of_objects $pin]
+  dict set touched [get_full_name $net] 1
+  insert_buffer -buffer_cell HB2xp67_ASAP7_75t_R -load_pins $pin -buffer_name eco_hold_$inserted \
+    -net_name eco_hold_net_$inserted
+  incr inserted
+}
+close $handle
+set_dont_use HB2xp67_ASAP7_75t_R
+puts "eco: $inserted delay cells for hold"
+
+# SIZING at the slow corner: no new buffers, no cloning.
+repair_timing -setup -setup_margin 5 -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal \
+  -max_passes 20
+
+# LEGALIZATION: only cells whose master changed move.
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    lappend changed $inst
+    continue
+  }
+  if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  }
+}
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed $inst] < 0} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# WIRES: every net on a removed, new, resized or moved cell loses its wires and is routed again. A change of
+# threshold flavour alone keeps them: the kit's L, R and SL cells share one layout and differ only in implant.
+proc footprint {master} {
+  regsub {_(L|R|SL)$} $master {} base
+  return $base
+}
+set moved 0
+set swapped 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  if {[dict exists $before $name]} {
+    set was [dict get $before $name]
+    if {$was eq $now} continue
+    if {[footprint [lindex $was 0]] eq [footprint [lindex $now 0]] && [lrange $was 1 2] eq [lrange $now 1 2]} {
+      incr swapped
+      continue
+    }
+  }
+  incr moved
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] 1
+    }
+  }
+}
+set stripped 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr stripped
+  }
+}
+puts "eco: $swapped cells changed flavour only, $moved new, resized or moved, wires taken off $stripped nets"
+
+# GUIDES: the global router's incremental mode stops on this database (GRT-0703, it finds no segment to a pin
+# in the detailed wires), so the global route runs again in full with the settings of global_route.tcl. Its
+# guides lead the stripped nets and any net that the detailed router later rips up; kept wires stay as they are.
+global_route -allow_congestion -congestion_iterations 8 -verbose
+
+write_db $build/10_eco_edit.odb

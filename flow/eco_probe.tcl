@@ -1,0 +1,61 @@
+# ECO PROBE: one corner and one mode in a session of its own, since with several corners loaded a generated
+# clock's latency mixes them (aclk's latency at the fast corner then carries slow-corner delay up to its gate,
+# and a hold repair in such a session pads paths that one corner at a time passes).
+# Writes, for each delay or buffer cell that the flow's hold repair inserted (named hold*), its worst setup
+# and hold slack through its output and its input and output arrivals, in ps; in the slow functional session
+# also the driver of each buffer's input net, so that eco_select.py can follow buffer trees; and every
+# endpoint whose hold slack is below 3 ps.
+set input $::env(ECO_INPUT)
+set corners [list $::env(ECO_CORNER)]
+source flow/corners.tcl
+set mode $::env(ECO_MODE)
+read_spef $::env(ECO_SPEF)
+set ::clock_tree_built 1
+read_sdc constraints/$mode.sdc
+set_propagated_clock [all_clocks]
+
+set out [open $::env(ECO_OUT).new w]
+puts $out "# inst\tmaster\tsetup_ps\thold_ps\tin_min_rise_ps\tout_min_rise_ps\tin_min_fall_ps\tout_min_fall_ps\tdriver"
+set count 0
+foreach inst [get_cells *] {
+  set master [get_property $inst ref_name]
+  if {![regexp {^(BUF|HB)} $master]} continue
+  set name [get_name $inst]
+  set hold_cell [string match hold* $name]
+  if {!$hold_cell && $::env(ECO_CORNER) ne "slow"} continue
+  set y [get_pins -of_objects $inst -filter "direction == output"]
+  set a [get_pins -of_objects $inst -filter "direction == input"]
+  if {[llength $y] != 1 || [llength $a] != 1} {
+    error "buffer $name has [llength $a] inputs and [llength $y] outputs"
+  }
+  set driver -
+  set net [get_nets -of_objects $a]
+  if {$net ne ""} {
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      set driver [get_name [get_cells -of_objects $pin]]
+    }
+    if {$driver eq "-"} {
+      foreach port [get_ports -quiet -of_objects $net] { set driver port:[get_name $port] }
+    }
+  }
+  if {$hold_cell} {
+    set values [list [get_property $y slack_max] [get_property $y slack_min] \
+      [get_property $a arrival_min_rise] [get_property $y arrival_min_rise] \
+      [get_property $a arrival_min_fall] [get_property $y arrival_min_fall]]
+  } else {
+    set values {- - - - - -}
+  }
+  puts $out [join [concat [list $name $master] $values [list $driver]] \t]
+  incr count
+}
+
+# Hold endpoints below 3 ps, with their worst slack, as "endpoint" rows.
+set ends 0
+foreach path [sta::find_timing_paths -path_delay min -slack_max 3 -group_path_count 10000 -endpoint_path_count 1] {
+  set pin [[$path vertex] pin]
+  puts $out [join [list endpoint:[get_full_name $pin] - - [expr {[$path slack] * 1e12}] - - - - -] \t]
+  incr ends
+}
+close $out
+file rename -force $::env(ECO_OUT).new $::env(ECO_OUT)
+puts "eco_probe: $count buffers, $ends hold endpoints below 3 ps, corner $::env(ECO_CORNER), mode $mode"

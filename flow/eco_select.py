@@ -1,0 +1,175 @@
+#!/usr/bin/env python3
+"""Choose the hold cells that the timing ECO removes (flow/eco.tcl).
+
+Reads eco_probe.tcl's tables, one per corner and mode (slow, typical and fast; func, capture and shift), each
+written in a session with that corner alone. A hold cell is a candidate when its output's setup slack at the
+slow corner, in func or capture mode, is below SETUP_LIMIT_PS. Candidates are taken greedily, worst setup first.
+One is removed only if, at every corner and in every mode, the hold slack through it and through every removed
+cell above or below it in the same buffer tree stays above HOLD_MARGIN_PS after the removed cells' delays (the
+larger of their rising and falling early delays at that corner) are taken off. Every path through a removed
+cell passes that cell, so its check covers all removed cells of the tree on any path through it; a path that
+also crosses removed cells of another tree, behind a logic gate, is not counted, which the margin and the
+sign-off's hold check cover.
+
+Endpoints that miss hold at some corner and mode (the tables' "endpoint:" rows) are listed in OUT_HOLD with
+their worst slack; eco.tcl puts a delay cell in front of each.
+
+usage: eco_select.py TABLE_DIR OUT_LIST OUT_HOLD OUT_REPORT
+"""
+import math
+import sys
+from collections import Counter
+
+SETUP_LIMIT_PS = 10.0
+HOLD_MARGIN_PS = 15.0
+CORNERS = ("slow", "typical", "fast")
+MODES = ("func", "capture", "shift")
+
+
+def number(text, where):
+    if text in ("-",):
+        return None
+    try:
+        value = float(text)
+    except ValueError:
+        sys.exit(f"eco_select: unparsed value {text!r} in {where}")
+    if math.isnan(value):
+        return None
+    return value
+
+
+def load(path, ends):
+    rows = {}
+    try:
+        handle = open(path)
+    except OSError as error:
+        sys.exit(f"eco_select: {error}")
+    with handle:
+        for number_, line in enumerate(handle, 1):
+            if line.startswith("#"):
+                continue
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 9:
+                sys.exit(f"eco_select: {path}:{number_}: {len(fields)} fields, expected 9")
+            if fields[0].startswith("endpoint:"):
+                pin = fields[0][len("endpoint:"):]
+                slack = number(fields[3], path)
+                if slack is None:
+                    sys.exit(f"eco_select: {path}:{number_}: endpoint without slack")
+                ends[pin] = min(ends.get(pin, math.inf), slack)
+                continue
+            rows[fields[0]] = fields
+    if not rows:
+        sys.exit(f"eco_select: {path} lists no buffer")
+    return rows
+
+
+def main():
+    if len(sys.argv) != 5:
+        sys.exit(__doc__)
+    folder, out_list, out_hold, out_report = sys.argv[1:]
+    ends = {}
+    tables = {(c, m): load(f"{folder}/{c}_{m}.tsv", ends) for c in CORNERS for m in MODES}
+    base = tables[("slow", "func")]
+    hold_cells = sorted(name for name, row in base.items() if row[2] != "-")
+    for key, table in tables.items():
+        missing = [name for name in hold_cells if name not in table or table[name][2] == "-"]
+        if missing:
+            sys.exit(f"eco_select: {key[0]} {key[1]} lacks {len(missing)} hold cells, e.g. {missing[0]}")
+
+    # Buffer trees: each buffer's parent is the buffer that drives its input net, if any.
+    parent = {name: row[8] for name, row in base.items() if row[8] in base}
+    children = {}
+    for child, up in parent.items():
+        children.setdefault(up, []).append(child)
+
+    def ancestors(name):
+        seen = []
+        while name in parent:
+            name = parent[name]
+            seen.append(name)
+        return seen
+
+    def descendants(name):
+        found, stack = [], list(children.get(name, []))
+        while stack:
+            node = stack.pop()
+            found.append(node)
+            stack.extend(children.get(node, []))
+        return found
+
+    setup = {}
+    hold = {}
+    delay = {}
+    for name in hold_cells:
+        values = [number(tables[("slow", m)][name][2], f"slow {m} {name}") for m in ("func", "capture")]
+        values = [v for v in values if v is not None]
+        setup[name] = min(values) if values else math.inf
+        for corner in CORNERS:
+            worst = math.inf
+            for mode in MODES:
+                value = number(tables[(corner, mode)][name][3], f"{corner} {mode} {name}")
+                if value is not None:
+                    worst = min(worst, value)
+            hold[(name, corner)] = worst
+            row = tables[(corner, "func")][name]
+            arrivals = [number(row[i], f"{corner} func {name}") for i in range(4, 8)]
+            if None in arrivals or any(math.isinf(a) for a in arrivals):
+                delay[(name, corner)] = None
+            else:
+                delay[(name, corner)] = max(arrivals[1] - arrivals[0], arrivals[3] - arrivals[2], 0.0)
+
+    candidates = sorted((n for n in hold_cells if setup[n] < SETUP_LIMIT_PS), key=lambda n: (setup[n], n))
+    removed = set()
+    loss = {}  # (removed cell, corner) -> delay of the removed cells on paths through it, its own included
+    refused = Counter()
+    for name in candidates:
+        if any(delay[(name, c)] is None for c in CORNERS):
+            refused["no early arrival"] += 1
+            continue
+        related = [r for r in ancestors(name) + descendants(name) if r in removed]
+        ok = True
+        for corner in CORNERS:
+            d = delay[(name, corner)]
+            own = d + sum(delay[(r, corner)] for r in related)
+            if hold[(name, corner)] - own < HOLD_MARGIN_PS:
+                ok = False
+            for r in related:
+                if hold[(r, corner)] - loss[(r, corner)] - d < HOLD_MARGIN_PS:
+                    ok = False
+        if not ok:
+            refused["hold"] += 1
+            continue
+        removed.add(name)
+        for corner in CORNERS:
+            d = delay[(name, corner)]
+            loss[(name, corner)] = d + sum(delay[(r, corner)] for r in related)
+            for r in related:
+                loss[(r, corner)] += d
+
+    with open(out_list, "w") as handle:
+        for name in sorted(removed):
+            handle.write(name + "\n")
+    misses = {pin: slack for pin, slack in ends.items() if slack < 0}
+    with open(out_hold, "w") as handle:
+        for pin, slack in sorted(misses.items()):
+            handle.write(f"{pin}\t{slack:.1f}\n")
+    masters = Counter(base[n][1] for n in removed)
+    with open(out_report, "w") as handle:
+        handle.write(f"hold cells {len(hold_cells)}\n")
+        handle.write(f"candidates (slow setup below {SETUP_LIMIT_PS:g} ps) {len(candidates)}\n")
+        handle.write(f"removed {len(removed)}\n")
+        for reason, count in sorted(refused.items()):
+            handle.write(f"kept ({reason}) {count}\n")
+        for master, count in sorted(masters.items()):
+            handle.write(f"removed {master} {count}\n")
+        total = sum(delay[(n, 'slow')] for n in removed)
+        handle.write(f"removed delay at slow corner {total:.0f} ps in all\n")
+        handle.write(f"hold endpoints below 0 ps at some corner and mode {len(misses)}\n")
+        for pin, slack in sorted(misses.items()):
+            handle.write(f"  {pin} {slack:.1f} ps\n")
+    print(open(out_report).read(), end="")
+
+
+if __name__ == "__main__":
+    main()
