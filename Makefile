@@ -80,9 +80,7 @@ signoff: $(FINAL_DB) $(FLOW_BUILD)/6_final.gds
 	$(MAKE) --no-print-directory own-signoff || status=1; \
 	exit $$status
 
-TYPICAL_LIBS = $(foreach vt,LVT RVT SLVT,$(FLOW_BUILD)/lib/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib)
-
-own-signoff: $(CORNER_LIBS) $(TYPICAL_LIBS)
+own-signoff: $(CORNER_LIBS) $(TT_LIBS)
 	@status=0; \
 	for pair in slow:SS typical:TT fast:FF; do \
 	  corner=$${pair%%:*}; \
