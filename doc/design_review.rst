@@ -145,7 +145,9 @@ misses a target, and moderate otherwise.
        84 um from the west edge, mostly on M6 and M7. The column lies along the east edge of the 40% cap, where the
        packer's slot multiplexer piled up; placement trials in r13 at 40 to 60% and a 15% blockage beside the west
        replay SRAM's corner took the placed estimate from 1,071 to 198 and the global route to 640, all but 43 on
-       M6 and M7 (runs/r13-packer-cap.rst)
+       M6 and M7 (runs/r13-packer-cap.rst). r13's four detailed-route passes left 25,501 violations and r14's
+       ECO stage 12,077, almost all in a few 20 um squares at x 60 to 100 um, y 60 to 120 um, at 59 to 68% local
+       density (runs/r14-timing-eco.rst): still open
    * - DR-16
      - Port buffers at about 2,500 ports and hold padding on about 650 fabric inputs add about 5% to the cell count.
      - moderate

@@ -85,9 +85,14 @@ close $handle
 set_dont_use HB2xp67_ASAP7_75t_R
 puts "eco: $inserted delay cells for hold"
 
-# SIZING at the slow corner: no new buffers, no cloning.
-repair_timing -setup -setup_margin 5 -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal \
-  -max_passes 20
+# SIZING at the slow corner: threshold swaps only, which keep every wire (the kit's L, R and SL cells share one
+# layout), no new buffers, no cloning, and the kept hold cells untouched. In r14 the repair also sized cells up,
+# whose nets were then routed again through the congested squares (one net's capacitance doubled, -449.6 ps at
+# SS), and turned kept HB4 hold cells into fast buffers (hold -25.2 ps at FF); runs/r14-timing-eco.rst.
+set_dont_touch [get_cells -quiet {hold* eco_hold_*}]
+repair_timing -setup -setup_margin 5 -sequence vt_swap -skip_buffering -skip_gate_cloning -skip_pin_swap \
+  -skip_buffer_removal -max_passes 20
+unset_dont_touch [get_cells -quiet {hold* eco_hold_*}]
 
 # LEGALIZATION: only cells whose master changed move.
 set changed {}

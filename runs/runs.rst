@@ -156,5 +156,17 @@ overflow and DRC come from stages that these runs did not reach yet.
      - 92,255 placed
      - 22,673 with macros after the shift repair (53%)
      - r13-packer-cap.rst
+   * - r14
+     - 0a307fe, r13's route (four passes) and the timing ECO stage (flow of 3a98419)
+     - ECO, four router iterations, final, GDS; partial sign-off
+     - -449.6 SS extracted (571 endpoints; r13 -197.8, 2,380); TT -231.2, FF -105.1
+     - -59.79 SS extracted (r13 -89.2)
+     - -25.2 FF in func (33 endpoints, hold cells that the ECO's sizing turned into fast buffers); shift -29.1 FF;
+       scan chain 15's miss mended
+     - 342 (a full global route that routes only the 2,426 nets without wires)
+     - 57,716, 24,811, 23,798 and 12,077 router violations; sign-off: 302 LVS shorts, routing 3 of 38 items
+     - 93,726 routed
+     - 22,675 with macros (53%); utilization 53.3%, SLVT 16.7%
+     - r14-timing-eco.rst
 
 Other records: r03-ci-rehearsal.rst (the CI run from a clean clone, and each own check failing on a bad input).

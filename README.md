@@ -8,14 +8,14 @@ holds configuration and error counters. The block is flat in ASAP7 with ten SRAM
 1.125 GHz at the SS corner (0.63 V, 100 C), with an on-chip clock controller on each fast clock and three modes
 (func, shift, capture).
 
-![Routed layout, run r13 (M2 to M7, 25,501 router violations left)](runs/r13-routed.png)
+![Routed layout, run r14 (M2 to M7, 12,077 router violations left)](runs/r14-routed.png)
 
 The design is not signed off. The RTL is frozen at commit 17dd748; one change since, with its reason, is commit
 0a307fe (the receive input register loads zeros while the PHY's valid is low, for idle power). The flow runs from
 RTL through scan, the clock tree, global routing, repair stages on the global routes in functional and shift mode,
-a detailed route with a capped number of passes (four in r13, eight from the next run), fill and GDS, and `make
-signoff SIGNOFF_FLAGS=--record` has been run on that GDS (run r11, RTL 0a307fe, flow 4b944d7; runs/signoff.csv
-holds its figures): SIGNOFF FAIL, 21 checks passing. Routing, DRC, LVS, clocks and electrical are open under their
+a detailed route of four passes, a timing ECO on the routed database (`make eco`, since r14), fill and GDS. The
+last full sign-off, `make signoff SIGNOFF_FLAGS=--record`, ran on run r11's GDS (RTL 0a307fe, flow 4b944d7;
+runs/signoff.csv holds its figures): SIGNOFF FAIL, 21 checks passing. Routing, DRC, LVS, clocks and electrical are open under their
 pending rows; ir and slack failed only because three pending rows (IR, shift removal, shift setup) no longer had a
 miss under them, and those rows are removed. What misses: the detailed route ends with 119,491 violations (so LVS
 shorts, DRC and a shorted reset net's slew), setup at SS on fabric inputs by 194.7 ps, hold at FF by 4.9 ps on five
@@ -24,44 +24,54 @@ register-file inputs, and lclk's skew, insertion and port skew. Static IR drop (
 signoff/pending with its figure and cause; runs/r11-larger-core-grid-shift.rst has the diagnosis and the next run's
 changes.
 
-Two runs followed on the same RTL. r12 (flow 9a914e4: leaf-level clock balance, no improve_placement) reached the
+Three runs followed on the same RTL. r12 (flow 9a914e4: leaf-level clock balance, no improve_placement) reached the
 repair stages on global routes; its detailed route did not finish, because the machine that ran it was replaced, so
 it has no router or sign-off figures. r13 (flow 41d64cc) found the cause of the global route's overflow at
 placement: the packer's 40% cap pushed its slot multiplexer against the cap's edge. With the cap at 45% and a 15%
-blockage beside the west replay SRAM's corner, the global route's overflow fell from 1,246 (r12) to 640, of which
-597 on M6 and M7, and setup after the repair on global routes from -75.6 to -55.4 ps at SS
-(runs/r13-packer-cap.rst). r13's detailed route left 70,129 violations after its first repair pass (r11: 118,317)
-and 67,913 after the second, and 25,501 after the third (-62%), so more passes are the next change; its partial
-sign-off (slack, clocks) is in the table below, the other sign-off figures are still r11's.
+blockage beside the west replay SRAM's corner, the global route's overflow fell from 1,246 (r12) to 640, and its
+four-pass detailed route ended at 25,501 violations (r11: 119,491 after three); its sign-off missed setup at SS by
+197.8 ps on 2,380 endpoints, on fabric and AXI inputs that the flow's two-corner hold repair had padded
+(runs/r13-packer-cap.rst).
+
+r14 (flow 3a98419) adds a timing ECO stage on r13's routed database (runs/r14-timing-eco.rst): one-corner probes
+of the 4,906 hold cells, removal of the 244 that setup-critical paths can lose with 15 ps of hold left at every
+corner and mode, a delay cell on the shift-mode hold miss, sizing at SS, and four more router iterations. Its
+partial sign-off (corners, parasitics, slack; routing, lvs, equiv): the router's violations fell to 12,077 and
+LVS shorts to 302 (r11: 1,036); the function is unchanged (equiv passes); the fabric-data and AXI inputs and the
+scan-chain hold miss are mended and setup misses on 571 endpoints instead of 2,380, but the worst setup is
+-449.6 ps at SS (and now misses at TT and FF), because the sizing rerouted nets through the congested squares,
+and hold misses by up to 29.1 ps on fabric header inputs whose hold cells the sizing turned into fast buffers.
+The stage now swaps thresholds only and leaves hold cells alone (not yet run through a route).
 
 ## Targets
 
 Figures marked r11 come from run r11 (RTL of commit 0a307fe, flow of commit 4b944d7), SS corner unless stated;
 bench, coverage and mutant figures are from the same RTL. Figures marked r13 come from run r13 (same RTL, flow of
-commit 41d64cc), which ran only a partial sign-off (corners, parasitics, slack, clocks). Rows without a mark are
-unchanged from run r09.
+commit 41d64cc), which ran only a partial sign-off (corners, parasitics, slack, clocks). Figures marked r14 come
+from run r14 (same RTL, r13's route and the ECO stage of commit 3a98419), with a partial sign-off (corners,
+parasitics, slack, routing, lvs, equiv). Rows without a mark are unchanged from run r09.
 
 | Target | Limit | Measured | Source | State |
 | --- | --- | --- | --- | --- |
-| Setup, extracted, all modes and corners | 0 ps | r13: func and capture -197.8 ps SS (2,380 endpoints: fabric inputs, and AXI inputs behind hold delay cells); TT, FF and shift pass (r11: -194.7 ps) | `signoff` slack | open |
-| Hold, extracted | 0 ps | r13: func and capture pass at every corner (r11: -4.9 ps FF); shift -9.3 / -5.4 / -3.3 ps at SS / TT / FF on one endpoint (scan_in[15]) | `signoff` slack | open (shift) |
+| Setup, extracted, all modes and corners | 0 ps | r14: func and capture -449.6 / -231.2 / -105.1 ps at SS / TT / FF (571 / 92 / 17 endpoints, the packer's plan registers into beat_data behind nets the ECO rerouted); shift passes (r13: -197.8 ps SS on 2,380 endpoints, TT and FF passing) | `signoff` slack | open |
+| Hold, extracted | 0 ps | r14: func and capture -17.1 / -21.3 / -25.2 ps at SS / TT / FF, shift -21.8 / -25.8 / -29.1 ps (fabric header inputs; r13: func passed, shift -9.3 ps on scan_in[15], now mended) | `signoff` slack | open |
 | Recovery and removal | 0 ps | r11: pass in every mode and corner (r09: -115 ps in shift) | `signoff` slack | met |
 | Transmit throughput | 4.0 cycles per flit | r11: 4.000 | bench run workload | met |
 | Receive throughput | 4.0 cycles per flit | r11: 4.000 | bench run workload | met |
 | Header latency, fabric to PHY | 8 cycles | r11: 8 | bench run latency | met |
 | Receive latency, PHY to fabric | 13 cycles | r11: 10 | bench run latency | met |
 | Cells as placed | about 50,000 | r11: 92,406 with taps and port buffers (93,986 routed, fill and taps left out) | run r11 | open |
-| Utilization | 54% | r13: 53.2% routed (cells and macros over the core; r11: 53.5%) | scripts/utilization.py | met |
+| Utilization | 54% | r14: 53.3% routed (cells and macros over the core; r13: 53.2%) | scripts/utilization.py | met |
 | Core aspect (height / width) | about 1.5 | r11: 1.500 (core 168.48 x 252.72 um) | scripts/utilization.py | met |
-| SLVT share | at most 28% of cells | r13: 15.7% of 93,969 cells (r11: 15.1%) | scripts/slvt_share.py | met |
+| SLVT share | at most 28% of cells | r14: 16.7% of 93,726 cells (r13: 15.7%) | scripts/slvt_share.py | met |
 | Skew within a domain | 80 ps | r13: lclk 80 / 60 / 52 ps at SS / TT / FF (r11: 197 / 160 / 139); rclk 38 / 29 / 26; aclk 54 / 45 / 40 | scripts/clock_report.tcl on extracted parasitics | open (lclk at SS: 80 ps as printed, rounded, at the limit) |
 | Insertion delay | 350 ps lclk and rclk, 420 ps aclk | r13: lclk 613 / 459 / 376 ps at SS / TT / FF; rclk 385 / 283 / 228; aclk 600 / 450 / 368 | scripts/clock_report.tcl | open (SS; lclk at TT and FF; aclk at TT) |
 | Global-route overflow | none | r13: 640 after 8 iterations (M6 347, M7 250, M2 to M5 43; r12: 1,246, r11: 1,319) | run r13 | open |
-| Detailed route | no violation | r13: 25,501 after four passes (141,529, 70,129, 67,913 before; r11: 119,491 after three) | run r13 | open |
-| LVS | no open or short | r11: 1,036 shorts (r09: 1,330) | `signoff` lvs | open |
+| Detailed route | no violation | r14: 12,077 after r13's four passes (25,501) and the ECO stage's four iterations (57,716, 24,811, 23,798 before); sign-off's routing check: 12,114, 35 of 38 items fail | runs r13, r14 | open |
+| LVS | no open or short | r14: 302 shorts (r11: 1,036) | `signoff` lvs | open |
 | DRC | no marker beyond a stock block's | r11: 16 of 19 items fail, most around (78 to 85, 79 to 86) um | `signoff` drc | open |
 | Slew and load, port buffers | Liberty's and the SDC's limits, a buffer at every port | r11: 1,883 slew pins at SS (worst 22.9 ns on a reset net the route left shorted); port buffers and loads pass | `signoff` electrical | open |
-| Function and logic on the final netlist | pass | r11: design, bench, coverage, mutants, gatesim (22 items), size, equiv, rtl, structure, crossings pass | `signoff` | met |
+| Function and logic on the final netlist | pass | r11: design, bench, coverage, mutants, gatesim (22 items), size, equiv, rtl, structure, crossings pass; r14: equiv passes after the ECO | `signoff` | met |
 | Idle standard-cell power | at most 15% of full load | r11: 14.2%: 11.69 mW idle against 82.19 mW at full load, TT (r09: 24.0%) | `signoff` power on the bench runs `idle` and `workload` | met |
 | Static IR drop | 3% per rail | r11: VDD 2.10% (14.7 mV), VSS 2.13% (14.9 mV) at 140 mW, worst at register file u_ebuf_ram_5 (r09: 8.79% and 9.72%) | `signoff` ir, fed at 24 + 24 bumps on 16 um pads | met |
 | Clock quality at the ports | port registers within 5% of the period of the mean arrival, clock slew 60 ps | r11: lclk port skew 86.1 ps at SS (16 of 5,111 port registers over; r09: 139); clock slew 126 ps at TT on 12 pins | `signoff` clocks | open |
@@ -69,7 +79,7 @@ unchanged from run r09.
 | Macro power in the IR run | 4 mW per replay SRAM, 1.5 mW per register file | r11: 4.05 mW and 6.2 mW | scripts/macro_power.py | met |
 | OCC pulses and aclk | exactly the programmed full-width pulses | r11 RTL: pass | scripts/occ_sim.sh | met |
 | No unknown control output after reset | none | r11 RTL: pass | scripts/four_state.sh | met |
-| Scan shift through every chain | whole pattern out | r11: pass, 16 chains, 14,681 flops, routed netlist | scripts/scan_shift.sh | met |
+| Scan shift through every chain | whole pattern out | r14: pass, 16 chains, 14,681 flops, routed netlist after the ECO | scripts/scan_shift.sh | met |
 | Coverage, lines and branches | 90% | r11: 99.8% and 99.6% (mutants 29 of 30, control 19 of 20) | `signoff` coverage | met |
 
 ## What is closed and what is open
@@ -85,27 +95,29 @@ buffers, constraints, and the function and logic checks on the final netlist. Th
 pass on the RTL of 0a307fe.
 
 Open (each sign-off and own-check miss has its row in signoff/pending):
-- a detailed route without violations (r11: 119,491 after three passes, the last gaining nothing), and with it
-  LVS (1,036 shorts), DRC, the routing check and the slew on a shorted reset net. r11's violations and global
-  route overflow lay in one column 20 to 80 um from the west edge, along the edge of the packer's density cap;
-  r13's placement takes that column's overflow away (global route 640, all but 43 on M6 and M7), and its
-  detailed route ends its four passes at 25,501 violations (141,529, 70,129, 67,913, 25,501; r11 stopped at
-  119,491 after three), with what is left in a few squares of the packer and the elastic buffer: the next run
-  routes with more passes, and cell padding on the packer's side is the next placement change to judge;
-- the flow's repair stages time lclk into aclk with both corners in one session, where aclk's latency mixes
-  them (aclk registers at 341 ps at SS against about 566 ps with one corner): they pad those paths for a hold
-  miss at FF (-128 ps) that sign-off, one corner at a time, does not see, and the padding costs setup at SS;
-- setup at SS (r13: -197.8 ps on fabric inputs, and AXI inputs behind hold delay cells from the flow's
-  two-corner repair) and hold in shift mode (r13: -9.3 ps at SS on one scan input); functional hold passes in r13;
+- a detailed route without violations, and with it LVS (r14: 302 shorts), DRC, the routing check and the slew on
+  a shorted reset net. r13's placement took the global route's overflow column away (640, all but 43 on M6 and
+  M7); r13's four passes left 25,501 violations and r14's ECO stage 12,077, almost all in a few 20 um squares on
+  the packer's side (x 60 to 100 um, y 60 to 120 um; 5,289 in one), at 59 to 68% local density, mostly repair
+  and tree buffers, where more router iterations gain little: the placement there has to change (cell padding on
+  the packer's side is the change to judge first; a placement trial legalizes at 0.4 um average displacement);
+- setup (r14: -449.6 ps at SS, -231.2 at TT, -105.1 at FF, the packer's plan registers into beat_data behind
+  nets that the ECO's sizing rerouted) and hold (r14: up to -29.1 ps on fabric header inputs, whose hold cells
+  the sizing turned into fast buffers). The ECO stage now swaps thresholds only and leaves hold cells alone; a
+  trial of its edit session alone ends at -108.7 ps on 786 endpoints before routing;
+- the flow's repair stages on global routes still time lclk into aclk with both corners in one session, where
+  aclk's latency mixes them, and pad paths for hold misses that sign-off, one corner at a time, does not see; the
+  ECO stage takes such padding off afterwards where hold allows, but the repair itself is unchanged;
 - every domain's insertion at SS, lclk's at TT and FF and aclk's at TT (r13: 613, 459 and 376 ps for lclk);
   lclk's skew came down from 197 to 80 ps at SS in r13 with the leaf-level balance; lclk's port skew (86 ps in
-  r11) and clock slew at TT are still r11's figures;
+  r11) and clock slew at TT are still r11's figures, as are DRC and the electrical check, which were not run on
+  the layouts of r13 and r14;
 - without a check of their own: the cell count (94,000 routed against the planned 50,000) and the trunks'
   non-default rule (DR-10), which the global router still cannot keep.
 
 No figure here is from a clean route: timing, power and IR are on the parasitics that the sign-off command
-extracted from run r11's routed layout, which still has violations. The `signoff` command is used as installed;
-no item is pending against the tool itself.
+extracted from routed layouts that still have violations (r11 for power and IR, r14 for slack). The `signoff`
+command is used as installed; no item is pending against the tool itself.
 
 ## Running
 
@@ -121,7 +133,8 @@ The test command is `make ci`, which `.ci/run` calls. It runs, in order:
 Other targets, outside CI: `make model` (Murphi models), `make place` (through detailed placement, with timing
 reports), `make scan-shift` (a pattern through every chain of the placed netlist), `make place-pictures` (density
 picture and a global-route congestion estimate), `make cts`, `make groute`, `make route` (the repair stages on the
-global routes, functional then shift mode, then the detailed route), `make final` and `make gds` (the stages after placement), `make views` (GDS, LEF, netlists, SPEF, Liberty per corner and SDC per
+global routes, functional then shift mode, then the detailed route), `make eco` (the timing ECO on the routed
+database: one-corner probes, hold-cell removal, sizing and an incremental detailed route), `make final` and `make gds` (the stages after placement), `make views` (GDS, LEF, netlists, SPEF, Liberty per corner and SDC per
 mode), `make pin-order` (regenerates doc/pin_order.rst), `make bump-sources` (regenerates the supply bumps in
 signoff/fpk.toml from the power grid) and `make signoff`. The last builds the level to GDS, runs
 `signoff run signoff/fpk.toml` (with `SIGNOFF_FLAGS=--record` it renews runs/signoff.csv) and then the own scripts on the routed layout: skew and insertion per domain at SS,
