@@ -149,8 +149,9 @@ What it broke, from the reports:
 
 - The sizing step resized _075999_ (BUFx4f to BUFx6f), so its net lost its wires and was routed again on the new
   guides, through the congested square at x 60 to 100 um: the net's extracted capacitance rose from 46.8 fF
-  (r13) to 101.2 fF. The other nets rerouted there fare alike; the worst 20 setup paths at SS all start at the
-  packer's plan registers and end on beat_data.
+  (r13) to 101.2 fF. The worst 20 setup paths at SS all start at the packer's plan registers and end on
+  beat_data. Run r15 (runs/r15-eco-threshold-swaps.rst) shows that the router's repair iterations, which
+  reroute nets around violations, give packer nets such detours too, with few nets stripped.
 - The sizing step also treated the kept hold cells as buffers and resized some of them into fast ones
   (hold8666, HB4 to BUFx4 SLVT), which took away the hold margin that eco_select.py had kept.
 

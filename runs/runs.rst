@@ -168,5 +168,16 @@ overflow and DRC come from stages that these runs did not reach yet.
      - 93,726 routed
      - 22,675 with macros (53%); utilization 53.3%, SLVT 16.7%
      - r14-timing-eco.rst
+   * - r15
+     - 0a307fe, r13's route and the ECO stage with threshold swaps only (flow of 7357268)
+     - ECO, four router iterations, final, GDS; partial sign-off
+     - -513.6 SS extracted; TT -304.1, FF (capture) -177.1: packer nets detoured by the router's repair
+     - not reported at the time of the record
+     - +16.6 SS and +10.5 TT in func; -15.5 FF in capture on two register-file inputs; shift +10.0 SS
+     - 66 (the 444 nets without wires)
+     - 34,010, 25,588, 25,147 and 17,521 router violations; sign-off: 385 LVS shorts
+     - 93,726 routed
+     - 22,651 with macros (53%); utilization 53.2%, SLVT 18.2%
+     - r15-eco-threshold-swaps.rst
 
 Other records: r03-ci-rehearsal.rst (the CI run from a clean clone, and each own check failing on a bad input).

@@ -8,15 +8,15 @@ holds configuration and error counters. The block is flat in ASAP7 with ten SRAM
 1.125 GHz at the SS corner (0.63 V, 100 C), with an on-chip clock controller on each fast clock and three modes
 (func, shift, capture).
 
-![Routed layout, run r14 (M2 to M7, 12,077 router violations left)](runs/r14-routed.png)
+![Routed layout, run r15 (M2 to M7, 17,521 router violations left)](runs/r15-routed.png)
 
 The design is not signed off. The RTL is frozen at commit 17dd748; one change since, with its reason, is commit
 0a307fe (the receive input register loads zeros while the PHY's valid is low, for idle power). The flow runs from
 RTL through scan, the clock tree, global routing, repair stages on the global routes in functional and shift mode,
 a detailed route of four passes, a timing ECO on the routed database (`make eco`, since r14), fill and GDS. The
 last full sign-off, `make signoff SIGNOFF_FLAGS=--record`, ran on run r11's GDS (RTL 0a307fe, flow 4b944d7;
-runs/signoff.csv holds its figures): SIGNOFF FAIL, 21 checks passing. Routing, DRC, LVS, clocks and electrical are open under their
-pending rows; ir and slack failed only because three pending rows (IR, shift removal, shift setup) no longer had a
+runs/signoff.csv holds its figures): SIGNOFF FAIL, 21 checks passing. Routing, DRC, LVS, clocks and electrical
+are open under their pending rows; ir and slack failed only because three pending rows (IR, shift removal, shift setup) no longer had a
 miss under them, and those rows are removed. What misses: the detailed route ends with 119,491 violations (so LVS
 shorts, DRC and a shorted reset net's slew), setup at SS on fabric inputs by 194.7 ps, hold at FF by 4.9 ps on five
 register-file inputs, and lclk's skew, insertion and port skew. Static IR drop (2.10% and 2.13%), utilization
@@ -24,7 +24,7 @@ register-file inputs, and lclk's skew, insertion and port skew. Static IR drop (
 signoff/pending with its figure and cause; runs/r11-larger-core-grid-shift.rst has the diagnosis and the next run's
 changes.
 
-Three runs followed on the same RTL. r12 (flow 9a914e4: leaf-level clock balance, no improve_placement) reached the
+Four runs followed on the same RTL. r12 (flow 9a914e4: leaf-level clock balance, no improve_placement) reached the
 repair stages on global routes; its detailed route did not finish, because the machine that ran it was replaced, so
 it has no router or sign-off figures. r13 (flow 41d64cc) found the cause of the global route's overflow at
 placement: the packer's 40% cap pushed its slot multiplexer against the cap's edge. With the cap at 45% and a 15%
@@ -41,7 +41,14 @@ LVS shorts to 302 (r11: 1,036); the function is unchanged (equiv passes); the fa
 scan-chain hold miss are mended and setup misses on 571 endpoints instead of 2,380, but the worst setup is
 -449.6 ps at SS (and now misses at TT and FF), because the sizing rerouted nets through the congested squares,
 and hold misses by up to 29.1 ps on fabric header inputs whose hold cells the sizing turned into fast buffers.
-The stage now swaps thresholds only and leaves hold cells alone (not yet run through a route).
+
+r15 (flow 7357268) ran the stage again with threshold swaps only and the hold cells left alone
+(runs/r15-eco-threshold-swaps.rst): hold passes in func at SS and TT and in shift at SS, with one miss of 15.5 ps
+at FF on two register-file inputs; but setup is -513.6 ps at SS, again on the packer's plan registers into
+beat_data, through nets that the router's repair iterations detoured in the congested squares, and the router
+ends at 17,521 violations (385 LVS shorts). The route repair and the timing in those squares work against each
+other: the placement of the packer's side is the next change, not more ECO or router iterations. HEAD's flow is
+r15's.
 
 ## Targets
 
@@ -49,26 +56,27 @@ Figures marked r11 come from run r11 (RTL of commit 0a307fe, flow of commit 4b94
 bench, coverage and mutant figures are from the same RTL. Figures marked r13 come from run r13 (same RTL, flow of
 commit 41d64cc), which ran only a partial sign-off (corners, parasitics, slack, clocks). Figures marked r14 come
 from run r14 (same RTL, r13's route and the ECO stage of commit 3a98419), with a partial sign-off (corners,
-parasitics, slack, routing, lvs, equiv). Rows without a mark are unchanged from run r09.
+parasitics, slack, routing, lvs, equiv); figures marked r15 from run r15 (the ECO stage of commit 7357268), with a
+partial sign-off (parasitics, slack, lvs). Rows without a mark are unchanged from run r09.
 
 | Target | Limit | Measured | Source | State |
 | --- | --- | --- | --- | --- |
-| Setup, extracted, all modes and corners | 0 ps | r14: func and capture -449.6 / -231.2 / -105.1 ps at SS / TT / FF (571 / 92 / 17 endpoints, the packer's plan registers into beat_data behind nets the ECO rerouted); shift passes (r13: -197.8 ps SS on 2,380 endpoints, TT and FF passing) | `signoff` slack | open |
-| Hold, extracted | 0 ps | r14: func and capture -17.1 / -21.3 / -25.2 ps at SS / TT / FF, shift -21.8 / -25.8 / -29.1 ps (fabric header inputs; r13: func passed, shift -9.3 ps on scan_in[15], now mended) | `signoff` slack | open |
+| Setup, extracted, all modes and corners | 0 ps | r15: func and capture -513.6 / -304.1 ps at SS / TT, capture -177.1 ps at FF (the packer's plan registers into beat_data through detoured nets); shift passes at SS (r14: -449.6 ps SS on 571 endpoints; r13: -197.8 ps SS on 2,380, TT and FF passing) | `signoff` slack | open |
+| Hold, extracted | 0 ps | r15: func +16.6 / +10.5 ps at SS / TT, shift +10.0 ps at SS, capture -15.5 ps at FF on two register-file inputs (r14: down to -29.1 ps on fabric header inputs; r13: shift -9.3 ps on scan_in[15], mended since r14) | `signoff` slack | open |
 | Recovery and removal | 0 ps | r11: pass in every mode and corner (r09: -115 ps in shift) | `signoff` slack | met |
 | Transmit throughput | 4.0 cycles per flit | r11: 4.000 | bench run workload | met |
 | Receive throughput | 4.0 cycles per flit | r11: 4.000 | bench run workload | met |
 | Header latency, fabric to PHY | 8 cycles | r11: 8 | bench run latency | met |
 | Receive latency, PHY to fabric | 13 cycles | r11: 10 | bench run latency | met |
 | Cells as placed | about 50,000 | r11: 92,406 with taps and port buffers (93,986 routed, fill and taps left out) | run r11 | open |
-| Utilization | 54% | r14: 53.3% routed (cells and macros over the core; r13: 53.2%) | scripts/utilization.py | met |
+| Utilization | 54% | r15: 53.2% routed (cells and macros over the core; r14: 53.3%) | scripts/utilization.py | met |
 | Core aspect (height / width) | about 1.5 | r11: 1.500 (core 168.48 x 252.72 um) | scripts/utilization.py | met |
-| SLVT share | at most 28% of cells | r14: 16.7% of 93,726 cells (r13: 15.7%) | scripts/slvt_share.py | met |
+| SLVT share | at most 28% of cells | r15: 18.2% of 93,726 cells (r14: 16.7%, r13: 15.7%) | scripts/slvt_share.py | met |
 | Skew within a domain | 80 ps | r13: lclk 80 / 60 / 52 ps at SS / TT / FF (r11: 197 / 160 / 139); rclk 38 / 29 / 26; aclk 54 / 45 / 40 | scripts/clock_report.tcl on extracted parasitics | open (lclk at SS: 80 ps as printed, rounded, at the limit) |
 | Insertion delay | 350 ps lclk and rclk, 420 ps aclk | r13: lclk 613 / 459 / 376 ps at SS / TT / FF; rclk 385 / 283 / 228; aclk 600 / 450 / 368 | scripts/clock_report.tcl | open (SS; lclk at TT and FF; aclk at TT) |
 | Global-route overflow | none | r13: 640 after 8 iterations (M6 347, M7 250, M2 to M5 43; r12: 1,246, r11: 1,319) | run r13 | open |
-| Detailed route | no violation | r14: 12,077 after r13's four passes (25,501) and the ECO stage's four iterations (57,716, 24,811, 23,798 before); sign-off's routing check: 12,114, 35 of 38 items fail | runs r13, r14 | open |
-| LVS | no open or short | r14: 302 shorts (r11: 1,036) | `signoff` lvs | open |
+| Detailed route | no violation | r15: 17,521 after r13's four passes (25,501) and the ECO stage's four iterations (r14: 12,077); sign-off's routing check on r14: 12,114, 35 of 38 items fail | runs r13, r14, r15 | open |
+| LVS | no open or short | r15: 385 shorts (r14: 302, r11: 1,036) | `signoff` lvs | open |
 | DRC | no marker beyond a stock block's | r11: 16 of 19 items fail, most around (78 to 85, 79 to 86) um | `signoff` drc | open |
 | Slew and load, port buffers | Liberty's and the SDC's limits, a buffer at every port | r11: 1,883 slew pins at SS (worst 22.9 ns on a reset net the route left shorted); port buffers and loads pass | `signoff` electrical | open |
 | Function and logic on the final netlist | pass | r11: design, bench, coverage, mutants, gatesim (22 items), size, equiv, rtl, structure, crossings pass; r14: equiv passes after the ECO | `signoff` | met |
@@ -79,7 +87,7 @@ parasitics, slack, routing, lvs, equiv). Rows without a mark are unchanged from 
 | Macro power in the IR run | 4 mW per replay SRAM, 1.5 mW per register file | r11: 4.05 mW and 6.2 mW | scripts/macro_power.py | met |
 | OCC pulses and aclk | exactly the programmed full-width pulses | r11 RTL: pass | scripts/occ_sim.sh | met |
 | No unknown control output after reset | none | r11 RTL: pass | scripts/four_state.sh | met |
-| Scan shift through every chain | whole pattern out | r14: pass, 16 chains, 14,681 flops, routed netlist after the ECO | scripts/scan_shift.sh | met |
+| Scan shift through every chain | whole pattern out | r15 and r14: pass, 16 chains, 14,681 flops, routed netlist after the ECO | scripts/scan_shift.sh | met |
 | Coverage, lines and branches | 90% | r11: 99.8% and 99.6% (mutants 29 of 30, control 19 of 20) | `signoff` coverage | met |
 
 ## What is closed and what is open
@@ -95,16 +103,15 @@ buffers, constraints, and the function and logic checks on the final netlist. Th
 pass on the RTL of 0a307fe.
 
 Open (each sign-off and own-check miss has its row in signoff/pending):
-- a detailed route without violations, and with it LVS (r14: 302 shorts), DRC, the routing check and the slew on
+- a detailed route without violations, and with it LVS (r15: 385 shorts), DRC, the routing check and the slew on
   a shorted reset net. r13's placement took the global route's overflow column away (640, all but 43 on M6 and
-  M7); r13's four passes left 25,501 violations and r14's ECO stage 12,077, almost all in a few 20 um squares on
-  the packer's side (x 60 to 100 um, y 60 to 120 um; 5,289 in one), at 59 to 68% local density, mostly repair
+  M7); r13's four passes left 25,501 violations and the ECO stage 12,077 (r14) and 17,521 (r15), almost all in
+  a few 20 um squares on the packer's side (x 60 to 100 um, y 60 to 120 um; 6,859 in one in r15), at 59 to 68% local density, mostly repair
   and tree buffers, where more router iterations gain little: the placement there has to change (cell padding on
   the packer's side is the change to judge first; a placement trial legalizes at 0.4 um average displacement);
-- setup (r14: -449.6 ps at SS, -231.2 at TT, -105.1 at FF, the packer's plan registers into beat_data behind
-  nets that the ECO's sizing rerouted) and hold (r14: up to -29.1 ps on fabric header inputs, whose hold cells
-  the sizing turned into fast buffers). The ECO stage now swaps thresholds only and leaves hold cells alone; a
-  trial of its edit session alone ends at -108.7 ps on 786 endpoints before routing;
+- setup (r15: -513.6 ps at SS, -304.1 at TT, the packer's plan registers into beat_data through nets that the
+  router's repair iterations detoured in the congested squares) and hold (r15: -15.5 ps at FF on two register-file
+  inputs; r14's fabric header misses are gone since the ECO leaves hold cells alone);
 - the flow's repair stages on global routes still time lclk into aclk with both corners in one session, where
   aclk's latency mixes them, and pad paths for hold misses that sign-off, one corner at a time, does not see; the
   ECO stage takes such padding off afterwards where hold allows, but the repair itself is unchanged;
@@ -116,7 +123,7 @@ Open (each sign-off and own-check miss has its row in signoff/pending):
   non-default rule (DR-10), which the global router still cannot keep.
 
 No figure here is from a clean route: timing, power and IR are on the parasitics that the sign-off command
-extracted from routed layouts that still have violations (r11 for power and IR, r14 for slack). The `signoff`
+extracted from routed layouts that still have violations (r11 for power and IR, r15 for slack). The `signoff`
 command is used as installed; no item is pending against the tool itself.
 
 ## Running
