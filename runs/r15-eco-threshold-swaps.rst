@@ -35,20 +35,20 @@ followed; utilization 53.2% (aspect 1.500), SLVT share 18.2% of 93,726 cells (r1
 Sign-off
 --------
 
-``signoff run signoff/fpk.toml --only parasitics,slack`` and ``--only lvs``, each in its own folder. The figures
-below are those of the reports written when this record was made (func and shift at FF had not been reported yet;
-capture equals func wherever both are reported).
+``signoff run signoff/fpk.toml --only parasitics,slack`` and ``--only lvs``, each in its own folder.
 
 .. code-block:: text
 
-                       r15                        r14                      r13
-   lvs shorts          385                        302                      (r11: 1,036)
-   setup SS            -513.6 ps                  -449.6 ps (571)          -197.8 ps (2,380)
-   setup TT            -304.1 ps                  -231.2 ps                pass
-   setup FF capture    -177.1 ps                  -105.1 ps                pass
-   hold func SS, TT    +16.6, +10.5 ps            -17.1, -21.3 ps          pass
-   hold capture FF     -15.5 ps                   -25.2 ps                 pass
-   shift SS setup/hold +23.1 / +10.0 ps           pass / -21.8 ps          pass / -9.3 ps
+                       r15                             r14                          r13
+   lvs shorts          385                             302                          (r11: 1,036)
+   setup SS            -513.6 ps, 1,055 endpoints,     -449.6 ps, 571, 59.79 ns     -197.8 ps, 2,380, 89.2 ns
+                       61.57 ns in all
+   setup TT            -304.1 ps, 85                   -231.2 ps, 92                pass
+   setup FF            -177.1 ps, 12                   -105.1 ps, 17                pass
+   hold SS, TT         pass (func +16.6, +10.5 ps)     -17.1, -21.3 ps              pass (shift -9.3 ps)
+   hold FF             -15.5 ps, 2 endpoints           -25.2 ps, 33 (shift 68)      pass
+   shift setup         pass                            pass                         pass
+   capture             as func in every figure
 
 Own checks on r15's layout: scan shift simulation PASS (16 chains, 14,681 flops), utilization 53.2%, SLVT 18.2%.
 

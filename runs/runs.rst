@@ -172,8 +172,8 @@ overflow and DRC come from stages that these runs did not reach yet.
      - 0a307fe, r13's route and the ECO stage with threshold swaps only (flow of 7357268)
      - ECO, four router iterations, final, GDS; partial sign-off
      - -513.6 SS extracted; TT -304.1, FF (capture) -177.1: packer nets detoured by the router's repair
-     - not reported at the time of the record
-     - +16.6 SS and +10.5 TT in func; -15.5 FF in capture on two register-file inputs; shift +10.0 SS
+     - -61.57 SS extracted (1,055 endpoints)
+     - pass at SS and TT in every mode; -15.5 FF in every mode on two register-file inputs
      - 66 (the 444 nets without wires)
      - 34,010, 25,588, 25,147 and 17,521 router violations; sign-off: 385 LVS shorts
      - 93,726 routed

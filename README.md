@@ -43,8 +43,8 @@ scan-chain hold miss are mended and setup misses on 571 endpoints instead of 2,3
 and hold misses by up to 29.1 ps on fabric header inputs whose hold cells the sizing turned into fast buffers.
 
 r15 (flow 7357268) ran the stage again with threshold swaps only and the hold cells left alone
-(runs/r15-eco-threshold-swaps.rst): hold passes in func at SS and TT and in shift at SS, with one miss of 15.5 ps
-at FF on two register-file inputs; but setup is -513.6 ps at SS, again on the packer's plan registers into
+(runs/r15-eco-threshold-swaps.rst): hold passes at SS and TT in every mode, with one miss of 15.5 ps at FF on two
+register-file inputs; but setup is -513.6 ps at SS, again on the packer's plan registers into
 beat_data, through nets that the router's repair iterations detoured in the congested squares, and the router
 ends at 17,521 violations (385 LVS shorts). The route repair and the timing in those squares work against each
 other: the placement of the packer's side is the next change, not more ECO or router iterations. HEAD's flow is
@@ -61,8 +61,8 @@ partial sign-off (parasitics, slack, lvs). Rows without a mark are unchanged fro
 
 | Target | Limit | Measured | Source | State |
 | --- | --- | --- | --- | --- |
-| Setup, extracted, all modes and corners | 0 ps | r15: func and capture -513.6 / -304.1 ps at SS / TT, capture -177.1 ps at FF (the packer's plan registers into beat_data through detoured nets); shift passes at SS (r14: -449.6 ps SS on 571 endpoints; r13: -197.8 ps SS on 2,380, TT and FF passing) | `signoff` slack | open |
-| Hold, extracted | 0 ps | r15: func +16.6 / +10.5 ps at SS / TT, shift +10.0 ps at SS, capture -15.5 ps at FF on two register-file inputs (r14: down to -29.1 ps on fabric header inputs; r13: shift -9.3 ps on scan_in[15], mended since r14) | `signoff` slack | open |
+| Setup, extracted, all modes and corners | 0 ps | r15: func and capture -513.6 / -304.1 / -177.1 ps at SS / TT / FF (1,055 / 85 / 12 endpoints; the packer's plan registers into beat_data through detoured nets); shift passes (r14: -449.6 ps SS on 571 endpoints; r13: -197.8 ps SS on 2,380, TT and FF passing) | `signoff` slack | open |
+| Hold, extracted | 0 ps | r15: pass at SS and TT in every mode, -15.5 ps at FF in every mode on two register-file inputs (r14: down to -29.1 ps on fabric header inputs; r13: shift -9.3 ps on scan_in[15], mended since r14) | `signoff` slack | open |
 | Recovery and removal | 0 ps | r11: pass in every mode and corner (r09: -115 ps in shift) | `signoff` slack | met |
 | Transmit throughput | 4.0 cycles per flit | r11: 4.000 | bench run workload | met |
 | Receive throughput | 4.0 cycles per flit | r11: 4.000 | bench run workload | met |
