@@ -54,7 +54,8 @@ Own checks on r15's layout: scan shift simulation PASS (16 chains, 14,681 flops)
 
 Leaving the hold cells alone mended the fabric header hold misses of r14, and shift mode now passes at SS. The
 remaining hold miss at FF is on two register-file data inputs of the elastic buffer
-(u_rx_front.beat_data[136] into u_rx_ebuf.u_ebuf_ram_2, -15.5 ps), paths that threshold swaps made faster.
+(u_rx_front.beat_data[136] into u_rx_ebuf.u_ebuf_ram_2, -15.5 ps), which passed in r13 and r14; whether this
+run's threshold swaps or its rerouting made them faster was not traced.
 
 Setup is worse than r14's, with only 83 cells resized or moved. The worst path again runs from the packer's plan
 registers into beat_data, through a buffer of 349 ps (_085790_, BUFx4f SLVT, 27.9 fF) and an OAI22x1 of 462 ps
