@@ -5,9 +5,10 @@
 # sign-off found -197.8 ps on fabric inputs into the transmit packer's entry registers (three HB4 cells) and
 # -171 ps on AXI inputs (two). eco_select.py chose, from one-corner sessions of eco_probe.tcl at every corner
 # and in every mode, the hold cells that setup-critical paths can lose while hold keeps its margin. This
-# session removes them, puts a delay cell in front of each hold miss, resizes the rest of the setup misses at
-# the slow corner on extracted parasitics, lets only new and resized cells move, strips the wires of every net
-# whose pins changed and routes those nets in the global router's incremental mode. eco_route.tcl then hands
+# session removes them, puts a delay cell in front of each hold miss, gives every load of a constant its own tie
+# cell, buffers the nets over the slew and capacitance limits, swaps the threshold flavour of cells on the rest
+# of the setup misses at the slow corner on extracted parasitics, lets only new and resized cells move, strips
+# the wires of every net whose pins changed and routes those nets globally around the kept wires. eco_route.tcl then hands
 # the whole database to the detailed router, which reroutes the stripped nets and goes on repairing the
 # violations that the first route left.
 set input $::env(ECO_INPUT)
@@ -20,6 +21,11 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set_routing_layers -signal M2-M7 -clock M6-M7
 source flow/layers.tcl
+# New and changed nets get the placement estimate, every other net keeps its extracted parasitics: the estimate
+# sets the resizer's source for the nets that it changes, and the second read puts the extracted values back
+# (r16's database: -330.5 ps on the extraction, -228.5 ps on the estimate, -330.5 ps after the second read).
+estimate_parasitics -placement
+read_spef $::env(ECO_SPEF)
 puts [format "eco: before, slow setup %.1f ps, %d endpoints below zero" [worst_slack -max] \
   [sta::endpoint_violation_count max]]
 
@@ -59,7 +65,9 @@ puts "eco: removed [llength $removed] hold cells"
 
 # HOLD: a delay cell in front of each endpoint that a one-corner session found below zero (r13: the first flop
 # of scan chain 15 in shift mode, -9.3 ps at SS). HB2 gives about 40 ps at the slow corner and 15 at the fast
-# one. An endpoint whose setup slack here is under 150 ps is left as it is and reported.
+# one. An endpoint whose setup slack here is under 60 ps is left as it is and reported: the cell costs 40 ps of
+# it at the slow corner. In r16 a guard of 150 ps kept six fabric-input misses of up to -20.4 ps at FF whose
+# setup slack was 87 to 134 ps, and sign-off found four of them at -10.0 ps (runs/r17-eco-slew-ties.rst).
 set handle [open $::env(ECO_HOLD)]
 set inserted 0
 unset_dont_use HB2xp67_ASAP7_75t_R
@@ -71,7 +79,7 @@ while {[gets $handle line] >= 0} {
     error "eco: hold endpoint $name matches [llength $pin] pins"
   }
   set setup [get_property $pin slack_max]
-  if {$setup ne "INF" && $setup < 150} {
+  if {$setup ne "INF" && $setup < 60} {
     puts "eco: hold miss at $name ($slack ps) kept, setup slack $setup ps"
     continue
   }
@@ -85,14 +93,50 @@ close $handle
 set_dont_use HB2xp67_ASAP7_75t_R
 puts "eco: $inserted delay cells for hold"
 
+# TIES: synthesis maps every constant to one tie cell (hilomap -singleton), so in r16 one TIEHIx1 drove 522 pins
+# at a slew of 17.55 ns at SS. Each load gets a tie cell of its own beside it.
+foreach port {TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L} {
+  if {[llength [get_lib_cells -quiet [lindex [split $port /] 0]]] != 1} {
+    error "eco: no library cell for $port"
+  }
+  repair_tie_fanout -separation 0.3 $port
+}
+
+# SLEW AND CAPACITANCE: r16's sign-off found 2,977 pins over the 320 ps slew limit at SS, about 2,960 of them on
+# long logic nets of the packer and unpacker and on the OCCs' scan-enable nets, and 4 over their capacitance
+# limit. repair_design buffers them on the extracted parasitics, 10% inside both limits for the nets that the
+# detailed router will route again. It may resize a driver; a hold cell that it resizes gets its master back.
+set hold_masters [dict create]
+foreach inst [$block getInsts] {
+  if {[string match hold* [$inst getName]] || [string match eco_hold_* [$inst getName]]} {
+    dict set hold_masters [$inst getName] [[$inst getMaster] getName]
+  }
+}
+repair_design -slew_margin 10 -cap_margin 10
+set restored 0
+dict for {name master} $hold_masters {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [[$inst getMaster] getName] ne $master} {
+    replace_cell [get_cells $name] $master
+    incr restored
+  }
+}
+puts "eco: $restored hold cells given their master back after repair_design"
+puts [format "eco: after the ties and repair_design, slow setup %.1f ps, %d endpoints below zero" \
+  [worst_slack -max] [sta::endpoint_violation_count max]]
+
 # SIZING at the slow corner: threshold swaps only, which keep every wire (the kit's L, R and SL cells share one
 # layout), no new buffers, no cloning, and the kept hold cells untouched. In r14 the repair also sized cells up,
 # whose nets were then routed again through the congested squares (one net's capacitance doubled, -449.6 ps at
-# SS), and turned kept HB4 hold cells into fast buffers (hold -25.2 ps at FF); runs/r14-timing-eco.rst.
+# SS), and turned kept HB4 hold cells into fast buffers (hold -25.2 ps at FF); runs/r14-timing-eco.rst. On r16's
+# database a further repair with upsizing and buffering after the swaps took the estimate from -146.5 to
+# -122.9 ps for 397 buffers and 648 larger cells, about 1,800 more nets to route again, and is left out.
 set_dont_touch [get_cells -quiet {hold* eco_hold_*}]
 repair_timing -setup -setup_margin 5 -sequence vt_swap -skip_buffering -skip_gate_cloning -skip_pin_swap \
   -skip_buffer_removal -max_passes 20
 unset_dont_touch [get_cells -quiet {hold* eco_hold_*}]
+puts [format "eco: after the threshold swaps, slow setup %.1f ps, %d endpoints below zero" [worst_slack -max] \
+  [sta::endpoint_violation_count max]]
 
 # LEGALIZATION: only cells whose master changed move.
 set changed {}
