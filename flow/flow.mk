@@ -147,7 +147,7 @@ STAGE_INPUTS_shift = $(FLOW_BUILD)/8_repair.odb flow/corners.tcl flow/layers.tcl
 STAGE_INPUTS_route = $(FLOW_BUILD)/8_shift.odb flow/corners.tcl flow/detail_route.tcl constraints/func.sdc constraints/environment.sdc
 STAGE_INPUTS_eco = $(FLOW_BUILD)/9_route.odb flow/corners.tcl flow/layers.tcl flow/eco.sh flow/eco_extract.tcl flow/eco_probe.tcl \
   flow/eco_select.py flow/eco.tcl flow/eco_route.tcl flow/eco_pin_net.tcl $(foreach mode,$(MODES),constraints/$(mode).sdc) constraints/environment.sdc
-STAGE_INPUTS_fix = $(FLOW_BUILD)/10_eco.odb flow/corners.tcl flow/route_fix.tcl
+STAGE_INPUTS_fix = $(FLOW_BUILD)/10_eco.odb flow/corners.tcl flow/route_fix.tcl flow/route_fix.sh flow/eco_pin_net.tcl
 STAGE_INPUTS_final = $(FLOW_BUILD)/11_fix.odb flow/corners.tcl flow/final.tcl
 $(FLOW_BUILD)/inputs/repair: $(FLOW_BUILD)/8_groute.odb
 $(FLOW_BUILD)/inputs/shift: $(FLOW_BUILD)/8_repair.odb
@@ -173,7 +173,7 @@ $(FLOW_BUILD)/10_eco.odb: $(FLOW_BUILD)/inputs/eco $(CORNER_LIBS) $(TT_LIBS)
 	ECO_THREADS=$(ROUTE_THREADS) bash flow/eco.sh
 
 $(FLOW_BUILD)/11_fix.odb: $(FLOW_BUILD)/inputs/fix $(CORNER_LIBS)
-	FLOW_THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) -log $(FLOW_BUILD)/11_fix.log flow/route_fix.tcl
+	FIX_THREADS=$(ROUTE_THREADS) bash flow/route_fix.sh
 
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/inputs/final $(CORNER_LIBS)
 	$(OPENROAD) -log $(FLOW_BUILD)/6_final.log flow/final.tcl

@@ -192,4 +192,16 @@ overflow and DRC come from stages that these runs did not reach yet.
      - 22,654 with macros (53%); utilization 53.2%, SLVT 18.3%
      - r16-routing-capacity.rst
 
+   * - r17
+     - 0a307fe, rebuilt from synthesis with the ECO stage of d4163c4 (ties, slew repair, hold guard 60 ps)
+     - global route, repairs, four passes, ECO; route repair stopped with DRT-1231; no final database or sign-off
+     - ECO: -362.1 SS extracted before, -146.8 after (placement estimate on changed nets)
+     - not measured
+     - not measured
+     - 1,879 (713 in the ECO's global route)
+     - 37,008, 7,763, 6,943 and 752 after four passes; 48,825 and 3,913 after the ECO's iterations 0 and 1
+     - 92,255 placed
+     - not measured
+     - r17-eco-slew-ties.rst
+
 Other records: r03-ci-rehearsal.rst (the CI run from a clean clone, and each own check failing on a bad input).

@@ -55,7 +55,15 @@ pass leaves 36,343 violations instead of 141,529, the four passes end at 571, th
 route repair stage (`make fix`) at 0. On that layout LVS, DRC, the routing check and equivalence pass. Setup
 misses by 265.1 ps at SS on 2,085 endpoints (r15: 513.6 ps) and by 54.2 ps at TT, FF passes; hold misses by up
 to 11.8 ps at FF on fabric inputs; the shift-mode setup of the rclk OCC (-6.7 ps) and one fabric output
-(-7.1 ps) miss; slew misses on 2,977 pins, led by a single tie cell that drives 522 pins. HEAD's flow is r16's.
+(-7.1 ps) miss; slew misses on 2,977 pins, led by a single tie cell that drives 522 pins.
+
+r17 (flow of commit d4163c4, rebuilt from synthesis; runs/r17-eco-slew-ties.rst) adds to the ECO stage a tie
+cell for every constant load, repair_design on the slew and capacitance misses, and a hold guard of 60 ps
+instead of 150. Its ECO put 540 tie cells and 1,342 buffers in and took setup at SS from -362.1 to -146.8 ps on
+the placement estimate of the changed nets, but its route repair stage stopped with DRT-1231 (a pin without
+access point) on a net that the ECO had not touched, so r17 has no final database and no sign-off run yet. The
+route repair stage now restarts with that pin's net stripped (flow/route_fix.sh), as the ECO's route already did;
+that restart was not seen to the end. Every sign-off figure below is still r16's, and HEAD's flow is r17's.
 
 ## Targets
 
@@ -119,7 +127,9 @@ Open (each sign-off and own-check miss has its row in signoff/pending):
   one fabric output (-7.1 ps) miss on rerouted nets;
 - hold at FF: -10.0 ps in func and capture, -11.8 ps in shift, on fabric data inputs of the packer (r16);
 - slew on 2,977 pins at SS (r16): one tie cell drives 522 pins (synthesis maps every constant to one tie cell
-  and no stage splits them), and about 2,960 logic pins reach 0.33 to 1.08 ns on long routes;
+  and no stage splits them), and about 2,960 logic pins reach 0.33 to 1.08 ns on long routes (r17's ECO stage splits the ties
+  and buffers those nets, not yet measured at sign-off);
+- r17's route repair stage: stopped with DRT-1231; its restart with the pin's net stripped was not run to the end;
 - the flow's repair stages on global routes still time lclk into aclk with both corners in one session, where
   aclk's latency mixes them, and pad paths for hold misses that sign-off, one corner at a time, does not see; the
   ECO stage takes such padding off afterwards where hold allows, but the repair itself is unchanged;
@@ -149,7 +159,8 @@ Other targets, outside CI: `make model` (Murphi models), `make place` (through d
 reports), `make scan-shift` (a pattern through every chain of the placed netlist), `make place-pictures` (density
 picture and a global-route congestion estimate), `make cts`, `make groute`, `make route` (the repair stages on the
 global routes, functional then shift mode, then the detailed route), `make eco` (the timing ECO on the routed
-database: one-corner probes, hold-cell removal, sizing and an incremental detailed route), `make final` and `make gds` (the stages after placement), `make views` (GDS, LEF, netlists, SPEF, Liberty per corner and SDC per
+database: one-corner probes, hold-cell removal, tie cells, slew repair, sizing and an incremental detailed route), `make fix` (the
+route repair stage), `make final` and `make gds` (the stages after placement), `make views` (GDS, LEF, netlists, SPEF, Liberty per corner and SDC per
 mode), `make pin-order` (regenerates doc/pin_order.rst), `make bump-sources` (regenerates the supply bumps in
 signoff/fpk.toml from the power grid) and `make signoff`. The last builds the level to GDS, runs
 `signoff run signoff/fpk.toml` (with `SIGNOFF_FLAGS=--record` it renews runs/signoff.csv) and then the own scripts on the routed layout: skew and insertion per domain at SS,
