@@ -5,23 +5,8 @@
 set input $::env(ECO_EDIT)
 set corners {slow}
 source flow/corners.tcl
-set block [ord::get_db_block]
-set stripped 0
-if {[file exists $::env(ECO_STRIP)]} {
-  set handle [open $::env(ECO_STRIP)]
-  while {[gets $handle name] >= 0} {
-    if {$name eq ""} continue
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      error "eco_route: no net $name"
-    }
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr stripped
-    }
-  }
-  close $handle
-}
+source flow/strip_nets.tcl
+set stripped [strip_listed_nets $::env(ECO_STRIP) eco_route]
 puts "eco_route: wires taken off $stripped nets after DRT-1231"
 set_routing_layers -signal M2-M7 -clock M6-M7
 detailed_route -droute_end_iter $::env(ECO_DRT_END) \

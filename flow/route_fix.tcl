@@ -9,23 +9,8 @@ source flow/corners.tcl
 # A pin without access point (DRT-1231) stops the router on a routed database, also on nets that the ECO did not
 # touch (r17: u_csr_axi.counter[52]/SE after the first pass). route_fix.sh then lists the pin's net in FIX_STRIP
 # and starts this session again, with that net's wires taken off so that it is routed anew.
-set block [ord::get_db_block]
-set stripped 0
-if {[info exists ::env(FIX_STRIP)] && [file exists $::env(FIX_STRIP)]} {
-  set handle [open $::env(FIX_STRIP)]
-  while {[gets $handle name] >= 0} {
-    if {$name eq ""} continue
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      error "route_fix: no net $name"
-    }
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr stripped
-    }
-  }
-  close $handle
-}
+source flow/strip_nets.tcl
+set stripped [expr {[info exists ::env(FIX_STRIP)] ? [strip_listed_nets $::env(FIX_STRIP) route_fix] : 0}]
 puts "route_fix: wires taken off $stripped nets after DRT-1231"
 set_routing_layers -signal M2-M7 -clock M6-M7
 detailed_route -droute_end_iter 10 \

@@ -81,6 +81,9 @@ What is not known yet
 ---------------------
 
 The ECO's figures after the threshold swaps are on the placement estimate for changed nets; without a final
-database there is no extracted slack, slew count or LVS result for r17. Whether route_fix.sh's restart, which
-takes the pin's net's wires off as eco.sh does, carries the stage to a clean route was not seen to the end in
-this run.
+database there is no extracted slack, slew count or LVS result for r17. route_fix.sh's restart, which takes
+the pin's net's wires off as eco.sh does, was started on r17's ECO database: its first attempt stopped on
+u_csr_axi.counter[52]/SE (net7373), its second, with that net stripped, on u_tx_packer.entry_data[1338]/D
+(net247), each after the router's first pass, and its third was running when the session closed. As in the
+trial, each restart meets another untouched pin, so the restart alone may not converge; stripping every net
+within a few micrometres of the changed cells, or all wires with the guides kept, are the next things to try.
