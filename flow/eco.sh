@@ -29,14 +29,17 @@ ECO_LIST=$build/10_eco.remove ECO_HOLD=$build/10_eco.hold FLOW_THREADS=4 \
   openroad -no_init -no_splash -exit -threads 4 -log $build/10_eco.log flow/eco.tcl > /dev/null
 test -s $build/10_eco_edit.odb
 
-# Detailed route, again with the net of each pin that the router finds without access point stripped. Two
-# iterations (0 and 1); the route repair stage (flow/route_fix.tcl) runs the later ones in a session of its own.
+# Detailed route, again with the net of each pin that the router finds without access point stripped. Up to
+# r17 two iterations (0 and 1); the route repair stage (flow/route_fix.tcl) runs the later ones in a session of its own.
 # On r13's database the first three, in incremental mode, took 11, 8 and 4 minutes at 14 threads and ended at
 # 57,716, 24,811 and 23,798 violations (runs/r14-timing-eco.rst). On r16's database with r17's edits (1,787 nets
 # stripped) iterations 0 and 1 ended at 48,269 and 3,842, and iteration 2 stopped with DRT-1231 in each of three
 # attempts, each time on another pin of a net that the edits had not touched; the route repair stage's fresh
 # session met no such pin on r16's ECO database (runs/r17-eco-slew-ties.rst).
-export ECO_EDIT=$build/10_eco_edit.odb ECO_STRIP=$build/10_eco.strip ECO_DRT_END=${ECO_DRT_END:-1}
+# Since r18 the session takes every wire off and routes the level again along the ECO's guides, with the first
+# detailed route's four passes (ECO_STRIP_ALL=1, ECO_DRT_END=3); the route repair stage runs the later ones.
+export ECO_EDIT=$build/10_eco_edit.odb ECO_STRIP=$build/10_eco.strip ECO_DRT_END=${ECO_DRT_END:-3}
+export ECO_STRIP_ALL=${ECO_STRIP_ALL:-1}
 export ECO_DRC=$build/10_eco.drc.rpt ECO_ROUTED=$build/10_eco.odb
 : > $ECO_STRIP
 rm -f $ECO_ROUTED

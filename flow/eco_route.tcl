@@ -1,13 +1,21 @@
-# ECO DETAILED ROUTE on the edited database (10_eco_edit.odb). The router keeps every routed net's wires: its
-# first three iterations route only nets without wires, and the later ones repair violations where they are.
-# On a routed database it can stop with DRT-1231 (a pin without access point) on a net that the edits did not
-# touch; eco.sh then adds that net to ECO_STRIP and starts this session again, so that the net is routed anew.
+# ECO DETAILED ROUTE on the edited database (10_eco_edit.odb). With ECO_STRIP_ALL=1 (eco.sh's default) the wires
+# of every signal and clock net are taken off and the router routes the whole level again along the guides of
+# the ECO's global route, as the first detailed route did (flow/detail_route.tcl). An incremental route, which
+# keeps the untouched nets' wires, stopped with DRT-1231 (a pin without access point) on a net that the edits
+# had not touched, in three sessions on r16's and r17's databases, each time on another pin (runs/r17-eco-slew-ties.rst).
+# With ECO_STRIP_ALL=0 the router keeps the wires, and eco.sh adds the net of each such pin to ECO_STRIP and
+# starts this session again, so that the net is routed anew.
 set input $::env(ECO_EDIT)
 set corners {slow}
 source flow/corners.tcl
 source flow/strip_nets.tcl
-set stripped [strip_listed_nets $::env(ECO_STRIP) eco_route]
-puts "eco_route: wires taken off $stripped nets after DRT-1231"
+if {$::env(ECO_STRIP_ALL)} {
+  set stripped [strip_all_nets]
+  puts "eco_route: wires taken off all $stripped routed nets, guides kept"
+} else {
+  set stripped [strip_listed_nets $::env(ECO_STRIP) eco_route]
+  puts "eco_route: wires taken off $stripped nets after DRT-1231"
+}
 set_routing_layers -signal M2-M7 -clock M6-M7
 detailed_route -droute_end_iter $::env(ECO_DRT_END) \
   -output_drc $::env(ECO_DRC) -drc_report_iter_step 1 -verbose 1

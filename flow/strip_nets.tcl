@@ -23,3 +23,27 @@ proc strip_listed_nets {path tag} {
   close $handle
   return $stripped
 }
+
+# Takes the wires off every net that is not a supply net, keeping the global route's guides, so that the detailed
+# router routes the whole level anew. Returns the count of nets whose wires were taken off; fails when the
+# database holds no guides, since the router would then have nothing to follow.
+proc strip_all_nets {} {
+  set block [ord::get_db_block]
+  set stripped 0
+  set guided 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getGuides]] > 0} {
+      incr guided
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr stripped
+    }
+  }
+  if {$guided == 0} {
+    error "strip_all_nets: the database holds no global-route guides"
+  }
+  puts "strip_all_nets: $guided nets have guides"
+  return $stripped
+}
