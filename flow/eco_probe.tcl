@@ -3,8 +3,8 @@
 # and a hold repair in such a session pads paths that one corner at a time passes).
 # Writes, for each delay or buffer cell that the flow's hold repair inserted (named hold*), its worst setup
 # and hold slack through its output and its input and output arrivals, in ps; in the slow functional session
-# also the driver of each buffer's input net, so that eco_select.py can follow buffer trees; and every
-# endpoint whose hold slack is below 3 ps.
+# also the driver of each buffer's input net, so that eco_select.py can follow buffer trees; at the slow corner
+# the worst slew at each buffer's loads; and every endpoint whose hold slack is below 3 ps.
 set input $::env(ECO_INPUT)
 set corners [list $::env(ECO_CORNER)]
 source flow/corners.tcl
@@ -15,7 +15,7 @@ read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
 
 set out [open $::env(ECO_OUT).new w]
-puts $out "# inst\tmaster\tsetup_ps\thold_ps\tin_min_rise_ps\tout_min_rise_ps\tin_min_fall_ps\tout_min_fall_ps\tdriver"
+puts $out "# inst\tmaster\tsetup_ps\thold_ps\tin_min_rise_ps\tout_min_rise_ps\tin_min_fall_ps\tout_min_fall_ps\tdriver\tout_slew_ps"
 set count 0
 foreach inst [get_cells *] {
   set master [get_property $inst ref_name]
@@ -45,7 +45,17 @@ foreach inst [get_cells *] {
   } else {
     set values {- - - - - -}
   }
-  puts $out [join [concat [list $name $master] $values [list $driver]] \t]
+  # At the slow corner, the worst slew at the loads of the cell's output net: the ECO's repair_design buffers a
+  # net over the slew limit and so takes wire delay off the paths through it (eco_select.py).
+  set slew -
+  if {$::env(ECO_CORNER) eq "slow"} {
+    set slew 0.0
+    foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $y] -filter "direction == input"] {
+      set value [get_property $pin slew_max]
+      if {$value > $slew} { set slew $value }
+    }
+  }
+  puts $out [join [concat [list $name $master] $values [list $driver $slew]] \t]
   incr count
 }
 
@@ -53,7 +63,7 @@ foreach inst [get_cells *] {
 set ends 0
 foreach path [sta::find_timing_paths -path_delay min -slack_max 3 -group_path_count 10000 -endpoint_path_count 1] {
   set pin [[$path vertex] pin]
-  puts $out [join [list endpoint:[get_full_name $pin] - - [expr {[$path slack] * 1e12}] - - - - -] \t]
+  puts $out [join [list endpoint:[get_full_name $pin] - - [expr {[$path slack] * 1e12}] - - - - - -] \t]
   incr ends
 }
 close $out

@@ -11,6 +11,12 @@ cell passes that cell, so its check covers all removed cells of the tree on any 
 also crosses removed cells of another tree, behind a logic gate, is not counted, which the margin and the
 sign-off's hold check cover.
 
+A hold cell is also kept when a net at its output or below it in its buffer tree has a load over SLEW_LIMIT_PS at
+the slow corner: eco.tcl's repair_design buffers such a net, which takes its wire delay off the paths that the
+probes timed. In r18 the cell between fab_tx_data[423] and its port buffer was removed with 164 ps of hold
+slack at FF, of which about 200 ps was the wire delay of the port buffer's 78 fF net (661 ps of slew at the
+register's D pin); repair_design then buffered that net, and sign-off found -34.6 ps at FF and -28.7 ps at SS.
+
 Endpoints that miss hold at some corner and mode (the tables' "endpoint:" rows) are listed in OUT_HOLD with
 their worst slack; eco.tcl puts a delay cell in front of each.
 
@@ -22,6 +28,8 @@ from collections import Counter
 
 SETUP_LIMIT_PS = 10.0
 HOLD_MARGIN_PS = 15.0
+# 320 ps, the SDC's limit, less repair_design's 10% margin in eco.tcl.
+SLEW_LIMIT_PS = 288.0
 CORNERS = ("slow", "typical", "fast")
 MODES = ("func", "capture", "shift")
 
@@ -49,8 +57,8 @@ def load(path, ends):
             if line.startswith("#"):
                 continue
             fields = line.rstrip("\n").split("\t")
-            if len(fields) != 9:
-                sys.exit(f"eco_select: {path}:{number_}: {len(fields)} fields, expected 9")
+            if len(fields) != 10:
+                sys.exit(f"eco_select: {path}:{number_}: {len(fields)} fields, expected 10")
             if fields[0].startswith("endpoint:"):
                 pin = fields[0][len("endpoint:"):]
                 slack = number(fields[3], path)
@@ -119,6 +127,14 @@ def main():
             else:
                 delay[(name, corner)] = max(arrivals[1] - arrivals[0], arrivals[3] - arrivals[2], 0.0)
 
+    slewed = set()
+    for name, row in tables[("slow", "func")].items():
+        slew = number(row[9], f"slow func {name}")
+        if slew is None:
+            sys.exit(f"eco_select: slow func {name} has no slew")
+        if slew > SLEW_LIMIT_PS:
+            slewed.add(name)
+
     candidates = sorted((n for n in hold_cells if setup[n] < SETUP_LIMIT_PS), key=lambda n: (setup[n], n))
     removed = set()
     loss = {}  # (removed cell, corner) -> delay of the removed cells on paths through it, its own included
@@ -126,6 +142,9 @@ def main():
     for name in candidates:
         if any(delay[(name, c)] is None for c in CORNERS):
             refused["no early arrival"] += 1
+            continue
+        if name in slewed or any(d in slewed for d in descendants(name)):
+            refused["slew repair below"] += 1
             continue
         related = [r for r in ancestors(name) + descendants(name) if r in removed]
         ok = True

@@ -10,18 +10,19 @@ CORNERS = ("slow", "typical", "fast")
 MODES = ("func", "capture", "shift")
 
 
-def row(name, master, setup, hold, delay, driver):
-    # early arrivals: input 100 ps, output 100 + delay, for rise and fall
-    return "\t".join([name, master, str(setup), str(hold), "100", str(100 + delay), "100", str(100 + delay), driver])
+def row(name, master, setup, hold, delay, driver, slew="100"):
+    # early arrivals: input 100 ps, output 100 + delay, for rise and fall; worst slew at the output's loads
+    return "\t".join([name, master, str(setup), str(hold), "100", str(100 + delay), "100", str(100 + delay), driver,
+                      slew])
 
 
 def write_tables(folder, rows_by_corner, ends=()):
     for corner in CORNERS:
         for mode in MODES:
-            lines = ["# inst\tmaster\tsetup\thold\ta\tb\tc\td\tdriver"]
+            lines = ["# inst\tmaster\tsetup\thold\ta\tb\tc\td\tdriver\tslew"]
             lines += rows_by_corner[corner]
             for pin, slack in ends:
-                lines.append("\t".join([f"endpoint:{pin}", "-", "-", str(slack), "-", "-", "-", "-", "-"]))
+                lines.append("\t".join([f"endpoint:{pin}", "-", "-", str(slack), "-", "-", "-", "-", "-", "-"]))
             (folder / f"{corner}_{mode}.tsv").write_text("\n".join(lines) + "\n")
 
 
@@ -35,11 +36,11 @@ def run(folder):
     return result, removed, hold
 
 
-def chain(hold_a, hold_b):
-    # port -> hold_a -> hold_b -> flop; both on a path that misses setup at the slow corner
+def chain(hold_a, hold_b, slew_b="100", slew_other="100"):
+    # port -> hold_a -> hold_b -> other -> flop; both hold cells on a path that misses setup at the slow corner
     return {corner: [row("hold_a", "HB4xp67_ASAP7_75t_R", -50, hold_a, 40, "port:in"),
-                     row("hold_b", "HB4xp67_ASAP7_75t_R", -50, hold_b, 40, "hold_a"),
-                     "\t".join(["other", "BUFx2_ASAP7_75t_R"] + ["-"] * 6 + ["hold_b"])]
+                     row("hold_b", "HB4xp67_ASAP7_75t_R", -50, hold_b, 40, "hold_a", slew_b),
+                     "\t".join(["other", "BUFx2_ASAP7_75t_R"] + ["-"] * 6 + ["hold_b", slew_other])]
             for corner in CORNERS}
 
 
@@ -63,6 +64,26 @@ def test_nothing_goes_without_hold_room(tmp_path):
     result, removed, _ = run(tmp_path)
     assert result.returncode == 0, result.stderr
     assert removed == []
+
+
+def test_cells_above_a_slow_net_stay(tmp_path):
+    # the buffer below both cells drives a net over the slew limit, which repair_design will buffer
+    write_tables(tmp_path, chain(200, 200, slew_other="400"))
+    result, removed, _ = run(tmp_path)
+    assert result.returncode == 0, result.stderr
+    assert removed == []
+    assert "kept (slew repair below) 2" in result.stdout
+
+
+def test_only_the_cells_above_a_slow_net_stay(tmp_path):
+    # hold_b's own output net is over the limit: hold_b and hold_a above it stay
+    tables = chain(200, 200, slew_b="300")
+    for corner in CORNERS:
+        tables[corner].append(row("hold_c", "HB4xp67_ASAP7_75t_R", -50, 200, 40, "port:in2"))
+    write_tables(tmp_path, tables)
+    result, removed, _ = run(tmp_path)
+    assert result.returncode == 0, result.stderr
+    assert removed == ["hold_c"]
 
 
 def test_hold_misses_are_listed(tmp_path):
