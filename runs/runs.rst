@@ -204,4 +204,17 @@ overflow and DRC come from stages that these runs did not reach yet.
      - not measured
      - r17-eco-slew-ties.rst
 
+   * - r18
+     - 0a307fe, rebuilt from synthesis; the ECO route takes every wire off and routes again (flow of d8b6951)
+     - global route, repairs, four passes, ECO with full reroute, route repair, final, GDS; sign-off in groups
+     - -199.2 SS extracted (2,097 endpoints); TT -12.0, FF pass; shift pass
+     - -48.2 SS extracted
+     - -28.7 SS, -29.6 TT, -34.6 FF in func (8, 7, 26 endpoints), fabric inputs
+     - 1,056 (757 in the ECO's global route)
+     - 35,946, 7,843, 7,069 and 540 after four passes; 41,013 to 750 in the ECO's four, 0 after the route repair;
+       sign-off: routing, lvs and drc pass
+     - 95,910 routed
+     - 22,995 with macros (54%); utilization 54.0%, SLVT 16.6%
+     - r18-eco-full-reroute.rst
+
 Other records: r03-ci-rehearsal.rst (the CI run from a clean clone, and each own check failing on a bad input).
