@@ -217,4 +217,16 @@ overflow and DRC come from stages that these runs did not reach yet.
      - 22,995 with macros (54%); utilization 54.0%, SLVT 16.6%
      - r18-eco-full-reroute.rst
 
+   * - r19
+     - 0a307fe, r18's detailed route; the ECO keeps hold cells above nets that its slew repair buffers (flow of 649135b)
+     - ECO with full reroute, route repair, final, GDS; sign-off in groups
+     - -170.1 SS extracted (2,146 endpoints); TT, FF and shift pass
+     - -51.84 SS extracted
+     - -5.0 SS, -8.4 TT, -14.9 FF in func (1, 1, 16 endpoints), fabric inputs
+     - 1,056 (r18's; 749 in the ECO's global route)
+     - 41,154 to 471 in the ECO's four passes, 0 after the route repair; sign-off: routing, lvs and drc pass
+     - 95,923 routed
+     - utilization 54.0%, SLVT 16.6%
+     - r19-eco-slew-guard.rst
+
 Other records: r03-ci-rehearsal.rst (the CI run from a clean clone, and each own check failing on a bad input).

@@ -8,7 +8,7 @@ holds configuration and error counters. The block is flat in ASAP7 with ten SRAM
 1.125 GHz at the SS corner (0.63 V, 100 C), with an on-chip clock controller on each fast clock and three modes
 (func, shift, capture).
 
-![Routed layout, run r18 (M2 to M7, no router violation)](runs/r18-routed.png)
+![Routed layout, run r19 (M2 to M7, no router violation)](runs/r19-routed.png)
 
 The design is not signed off. The RTL is frozen at commit 17dd748; one change since, with its reason, is commit
 0a307fe (the receive input register loads zeros while the PHY's valid is low, for idle power). The flow runs from
@@ -73,8 +73,13 @@ equivalence, structure, placement, macros, grid, power, IR, sdc, constrained and
 passes; slew misses on 135 pins instead of 2,977 and capacitance passes; but hold now misses at every corner,
 by up to 34.6 ps at FF, on fabric inputs whose hold cell the ECO removed ahead of a net that its repair_design
 then buffered. The clocks item ended for the first time since r11 (3,676 s): lclk's port skew is 56.5 ps at SS
-against 44.4. Commit 649135b keeps such hold cells; it is being run as r19, whose figures are not in this
-README.
+against 44.4.
+
+r19 (flow of commit 649135b on r18's detailed route; runs/r19-eco-slew-guard.rst) keeps a hold cell above any
+net that the ECO's repair_design will buffer. Its sign-off, in groups: hold misses by at most 14.9 ps at FF (16
+endpoints) instead of 34.6, setup by 170.1 ps at SS on 2,146 endpoints and passes at TT and FF; routing, LVS, DRC,
+equivalence, IR and power pass. The remaining hold misses come from the same repair_design buffering below
+hold cells that stay.
 
 ## Targets
 
@@ -87,37 +92,39 @@ partial sign-off (parasitics, slack, lvs); figures marked r16 from run r16 (same
 r13's tree), on its repaired route, with a partial sign-off (parasitics, slack, electrical, lvs, equiv, routing,
 antenna, drc). Figures marked r18 come from run r18 (same RTL, flow of commit d8b6951 rebuilt from synthesis),
 with sign-off in groups on its final layout (every block check but lock, the function group, crossings, gatesim,
-rtl, size, frozen and the project group). Rows without a mark are unchanged from run r09.
+rtl, size, frozen and the project group). Figures marked r19 come from run r19 (the ECO and later stages of
+commit 649135b on r18's detailed route), with sign-off in the same groups but for clocks and the idle power run.
+Rows without a mark are unchanged from run r09.
 
 | Target | Limit | Measured | Source | State |
 | --- | --- | --- | --- | --- |
-| Setup, extracted, all modes and corners | 0 ps | r18: func and capture -199.2 / -12.0 ps at SS / TT (2,097 / 1 endpoints; the packer's plan registers into beat_data), FF, shift mode and outputs pass (r16: -265.1 / -54.2 ps, shift -6.7 ps) | `signoff` slack | open |
-| Hold, extracted | 0 ps | r18: func and capture -28.7 / -29.6 / -34.6 ps at SS / TT / FF (8 / 7 / 26 endpoints), shift -25.1 / -26.2 / -30.0 ps, on fabric data inputs of the packer whose hold cell the ECO removed (r16: -10.0 ps at FF only) | `signoff` slack | open |
-| Recovery and removal | 0 ps | r18: pass in every mode and corner (r09: -115 ps in shift) | `signoff` slack | met |
+| Setup, extracted, all modes and corners | 0 ps | r19: func and capture -170.1 ps at SS (2,146 endpoints; the packer's plan registers into beat_data), TT, FF, shift mode and outputs pass (r18: -199.2 / -12.0 ps at SS / TT; r16: -265.1 / -54.2 ps) | `signoff` slack | open |
+| Hold, extracted | 0 ps | r19: func and capture -5.0 / -8.4 / -14.9 ps at SS / TT / FF (1 / 1 / 16 endpoints), shift -1.1 / -4.8 / -11.1 ps, on fabric data inputs of the packer whose net the ECO's slew repair buffered (r18: -28.7 / -29.6 / -34.6 ps; r16: -10.0 ps at FF only) | `signoff` slack | open |
+| Recovery and removal | 0 ps | r19: pass in every mode and corner (r09: -115 ps in shift) | `signoff` slack | met |
 | Transmit throughput | 4.0 cycles per flit | r11: 4.000 | bench run workload | met |
 | Receive throughput | 4.0 cycles per flit | r11: 4.000 | bench run workload | met |
 | Header latency, fabric to PHY | 8 cycles | r11: 8 | bench run latency | met |
 | Receive latency, PHY to fabric | 13 cycles | r11: 10 | bench run latency | met |
 | Cells as placed | about 50,000 | r11: 92,406 with taps and port buffers (93,986 routed, fill and taps left out) | run r11 | open |
-| Utilization | 54% | r18: 54.0% routed (cells and macros over the core; r16: 53.2%) | scripts/utilization.py | met |
+| Utilization | 54% | r19: 54.0% routed (cells and macros over the core; r16: 53.2%) | scripts/utilization.py | met |
 | Core aspect (height / width) | about 1.5 | r11: 1.500 (core 168.48 x 252.72 um) | scripts/utilization.py | met |
-| SLVT share | at most 28% of cells | r18: 16.6% of 95,910 cells (r16: 18.3%) | scripts/slvt_share.py | met |
-| Skew within a domain | 80 ps | r18: lclk 169 / 145 / 135 ps at SS / TT / FF (r16: 143 / 124 / 117); rclk 49 / 44 / 43; aclk 67 / 56 / 52 | scripts/clock_report.tcl on extracted parasitics | open (lclk) |
-| Insertion delay | 350 ps lclk and rclk, 420 ps aclk | r18: lclk 703 / 546 / 460 ps at SS / TT / FF; rclk 403 / 302 / 247; aclk 688 / 523 / 434 (r16: lclk 678 / 524 / 441) | scripts/clock_report.tcl | open (SS; lclk and aclk at every corner) |
-| Global-route overflow | none | r18: 1,056 (757 in the ECO's global route); r16: 1,833 after 8 iterations at the lower layers' real capacity (M2 to M4 at 50, 55 and 70% of their tracks), 442 in one square of the packer's side (r13: 640 at 75% of every layer) | run r16 | open |
-| Detailed route | no violation | r18: 0 after the ECO's full reroute (750 after four passes) and the route repair stage; sign-off's routing check passes, no open net (r16: 0) | run r18, `signoff` routing | met |
-| LVS | no open or short | r18: pass (r16: pass; r15: 385 shorts) | `signoff` lvs | met |
-| DRC | no marker beyond a stock block's | r18: pass on 94 of 468 windows (default seed); r16: pass with the default seed and seed 2 | `signoff` drc | met |
-| Slew and load, port buffers | Liberty's and the SDC's limits, a buffer at every port | r18: slew over 320 ps on 135 pins at SS (87 TT, 83 FF), worst 1.081 ns on the OCCs' clock-gate test-enable pins; capacitance and port buffers pass (r16: 2,977 pins, worst 17.55 ns on one tie cell) | `signoff` electrical | open |
-| Function and logic on the final netlist | pass | r11: design, bench, coverage, mutants, gatesim (22 items), size, equiv, rtl, structure, crossings pass; r18: equiv and structure pass after the ECO and route repair | `signoff` | met |
+| SLVT share | at most 28% of cells | r19: 16.6% of 95,923 cells (r16: 18.3%) | scripts/slvt_share.py | met |
+| Skew within a domain | 80 ps | r19: lclk 170 / 146 / 136 ps at SS / TT / FF (r18: 169 / 145 / 135; r16: 143 / 124 / 117); rclk 48 / 43 / 42; aclk 69 / 58 / 53 | scripts/clock_report.tcl on extracted parasitics | open (lclk) |
+| Insertion delay | 350 ps lclk and rclk, 420 ps aclk | r19: lclk 705 / 547 / 461 ps at SS / TT / FF; rclk 401 / 300 / 246; aclk 690 / 524 / 435 (r18: lclk 703 / 546 / 460) | scripts/clock_report.tcl | open (SS; lclk and aclk at every corner) |
+| Global-route overflow | none | r18 and r19: 1,056 (757 and 749 in the ECO's global route); r16: 1,833 after 8 iterations at the lower layers' real capacity (M2 to M4 at 50, 55 and 70% of their tracks), 442 in one square of the packer's side (r13: 640 at 75% of every layer) | run r16 | open |
+| Detailed route | no violation | r19: 0 after the ECO's full reroute (471 after four passes) and the route repair stage; sign-off's routing check passes, no open net (r18, r16: 0) | run r19, `signoff` routing | met |
+| LVS | no open or short | r19: pass (r18, r16: pass; r15: 385 shorts) | `signoff` lvs | met |
+| DRC | no marker beyond a stock block's | r19 and r18: pass on 94 of 468 windows (default seed); r16: pass with the default seed and seed 2 | `signoff` drc | met |
+| Slew and load, port buffers | Liberty's and the SDC's limits, a buffer at every port | r19: slew over 320 ps on 132 pins at SS (103 TT, 104 FF), worst 1.087 ns on the OCCs' clock-gate test-enable pins; capacitance and port buffers pass (r18: 135 pins; r16: 2,977 pins, worst 17.55 ns on one tie cell) | `signoff` electrical | open |
+| Function and logic on the final netlist | pass | r11: design, bench, coverage, mutants, gatesim (22 items), size, equiv, rtl, structure, crossings pass; r19: equiv and structure pass after the ECO and route repair | `signoff` | met |
 | Idle standard-cell power | at most 15% of full load | r18: 14.2%: 12.21 mW idle against 85.92 mW at full load, TT (r16: 14.2%) | `signoff` power on the bench runs `idle` and `workload` | met |
-| Static IR drop | 3% per rail | r18: VDD 2.17% (15.2 mV), VSS 2.18% (15.2 mV) at 143.7 mW (r16: 2.20% and 2.17% at 143.0 mW) | `signoff` ir, fed at 24 + 24 bumps on 16 um pads | met |
+| Static IR drop | 3% per rail | r19: VDD 2.18% (15.2 mV), VSS 2.18% (15.2 mV) at 143.8 mW (r18: 2.17% and 2.18% at 143.7 mW) | `signoff` ir, fed at 24 + 24 bumps on 16 um pads | met |
 | Clock quality at the ports | port registers within 5% of the period of the mean arrival, clock slew 60 ps | r18: lclk port skew 56.5 / 54.8 / 54.3 ps at SS / TT / FF against 44.4 (117 of 5,111 port registers over at SS); clock slew 101.8 ps at TT on 22 pins (r11: 86.1 ps, 126 ps) | `signoff` clocks | open |
 | Constraints | no easier than the specification, nothing unconstrained, every exception with a reason | r18: pass (95,400 timed endpoints, 25 exceptions) | `signoff` sdc, constrained, exceptions | met |
-| Macro power in the IR run | 4 mW per replay SRAM, 1.5 mW per register file | r18: 4.05 mW per replay SRAM, 6.21 mW per register file (r16: the same) | scripts/macro_power.py | met |
+| Macro power in the IR run | 4 mW per replay SRAM, 1.5 mW per register file | r19: every macro at or above its figure; r18: 4.05 mW per replay SRAM, 6.21 mW per register file | scripts/macro_power.py | met |
 | OCC pulses and aclk | exactly the programmed full-width pulses | r11 RTL: pass | scripts/occ_sim.sh | met |
 | No unknown control output after reset | none | r11 RTL: pass | scripts/four_state.sh | met |
-| Scan shift through every chain | whole pattern out | r18: pass, 16 chains, 14,681 flops, final routed netlist (r16: pass) | scripts/scan_shift.sh | met |
+| Scan shift through every chain | whole pattern out | r19: pass, 16 chains, 14,681 flops, final routed netlist (r18, r16: pass) | scripts/scan_shift.sh | met |
 | Coverage, lines and branches | 90% | r11: 99.8% and 99.6% (mutants 29 of 30, control 19 of 20) | `signoff` coverage | met |
 
 ## What is closed and what is open
@@ -127,36 +134,38 @@ Closed: the specification (doc/), the protocol models (`make model`), the RTL of
 from a report, a review or a failing test), the testbench with eleven runs that all pass (coverage 99.8% of lines
 and 99.6% of branches, mutants 29 of 30 and 19 of 20), the constraints for the three modes, 16 scan chains that
 shift whole on the routed netlist, and the flow stages from synthesis to GDS with the hand-off views
-(`make views`). On run r18's layout the detailed route is clean, and LVS, DRC, the routing check,
-equivalence, structure, placement, macros, grid, the constraint checks (sdc, constrained, exceptions), capacitance
-and the port buffers, static IR drop (2.17% and 2.18%), idle power (14.2%), macro power, utilization (54.0%),
-SLVT share (16.6%), recovery and removal, shift-mode and output timing, and the scan shift simulation pass. The
-OCC and four-state simulations pass on the RTL of 0a307fe.
+(`make views`). On run r19's layout the detailed route is clean, and LVS, DRC, the routing check,
+equivalence, structure, placement, macros, grid, capacitance and the port buffers, static IR drop (2.18% on
+each rail), macro power, utilization (54.0%), SLVT share (16.6%), recovery and removal, setup at TT and FF,
+shift-mode and output timing, and the scan shift simulation pass; on r18's layout the constraint checks (sdc,
+constrained, exceptions) and idle power (14.2%) pass. The OCC and four-state simulations pass on the RTL of
+0a307fe.
 
 Open (each sign-off and own-check miss has its row in signoff/pending):
-- setup: -199.2 ps at SS on 2,097 endpoints and -12.0 ps at TT on one (r18), on the packer's plan registers into
-  beat_data. The repair stages route the repaired design globally in full (their incremental route stops with
-  GRT-0228 at the lower layers' real capacity), and that route gives the packer's critical nets no preference in
-  the squares that still overflow (1,056 in r18's global route);
-- hold at every corner: up to -34.6 ps at FF (26 endpoints in func and capture, 20 in shift) on fabric data
-  inputs of the packer, where r18's ECO removed a hold cell ahead of a net that its repair_design then buffered;
-  commit 649135b keeps such cells, and its run (r19) had not reached sign-off when these figures were written;
-- slew on 135 pins at SS (r18), led by the clock-gate test-enable pins in the clock and reset unit (up to
-  1.08 ns), which the ECO's repair_design left; not traced;
+- setup at SS: -170.1 ps on 2,146 endpoints (r19), on the packer's plan registers into beat_data. The repair
+  stages route the repaired design globally in full (their incremental route stops with GRT-0228 at the lower
+  layers' real capacity), and that route gives the packer's critical nets no preference in the squares that
+  still overflow (1,056 in r18's global route);
+- hold: up to -14.9 ps at FF (16 endpoints in func and capture, 14 in shift) and -5.0 ps at SS on fabric data
+  inputs of the packer (r19): the ECO's repair_design buffers the port buffers' long nets and takes off wire
+  delay that the hold probes had counted; the paths below the nets that it buffers need their hold timed again
+  after the repair;
+- slew on 132 pins at SS (r19), led by the clock-gate test-enable pins in the clock and reset unit (up to
+  1.09 ns; the OCCs' two hang on one INVx1), which the ECO's repair_design left; not traced;
 - the flow's repair stages on global routes still time lclk into aclk with both corners in one session, where
   aclk's latency mixes them, and pad paths for hold misses that sign-off, one corner at a time, does not see; the
   ECO stage takes such padding off afterwards where hold allows, but the repair itself is unchanged;
-- clocks: every domain's insertion at SS and lclk's and aclk's at every corner (r18: lclk 703, 546 and 460 ps),
-  lclk's skew (169 ps at SS), lclk's port skew (56.5 ps against 44.4) and clock slew at TT (101.8 ps on 22 pins);
-  the latest lclk sinks are the packer's entry registers;
-- without a check of their own: the cell count (95,910 routed against the planned 50,000) and the trunks'
+- clocks: every domain's insertion at SS and lclk's and aclk's at every corner (r19: lclk 705, 547 and 461 ps),
+  lclk's skew (170 ps at SS), lclk's port skew (r18: 56.5 ps against 44.4) and clock slew at TT (r18: 101.8 ps
+  on 22 pins); the latest lclk sinks are the packer's entry registers; the clocks item was not run on r19;
+- without a check of their own: the cell count (95,923 routed against the planned 50,000) and the trunks'
   non-default rule (DR-10), which the global router still cannot keep;
 - the global route's figures differ between r17 and r18, which ran the same flow and RTL at the same thread
   counts (overflow 1,879 and 1,056); the cause was not traced.
 
-Timing, power, IR and clock figures are from r18's clean route (the sign-off command's own extraction), flow of
-commit d8b6951; the README's text is of the commit that holds it. The `signoff` command is used as installed; no
-item is pending against the tool itself.
+Timing, power, IR and own-check figures are from r19's clean route (the sign-off command's own extraction),
+flow of commit 649135b; clocks-item, constraint and idle-power figures from r18's (flow of d8b6951). The
+`signoff` command is used as installed; no item is pending against the tool itself.
 
 ## Running
 
