@@ -125,16 +125,62 @@ puts "eco: $restored hold cells given their master back after repair_design"
 puts [format "eco: after the ties and repair_design, slow setup %.1f ps, %d endpoints below zero" \
   [worst_slack -max] [sta::endpoint_violation_count max]]
 
+# HOLD AFTER THE SLEW REPAIR: a buffer that repair_design puts on a long net takes off wire delay that the hold
+# probes counted. In r19 the port buffers' nets of fabric inputs were buffered so (wire17295 and others), and
+# sign-off found -5.0 ps at SS and -14.9 ps at FF on their entry registers, about 10 ps worse at FF than at SS
+# (runs/r19-eco-slew-guard.rst). Each register or macro input that a new buffer drives directly gets a delay
+# cell in front when its hold slack here, at the slow corner, is under 25 ps (the fast corner's 10 ps and the
+# probes' 15 ps margin), unless its setup slack is under 40 ps, the delay cell's cost at the slow corner.
+set slew_hold 0
+set slew_hold_kept 0
+unset_dont_use HB2xp67_ASAP7_75t_R
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] || ![string match BUF* [[$inst getMaster] getName]]} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] ne "OUTPUT" || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load getIoType] ne "INPUT"} continue
+      set master [[[$load getInst] getMaster] getName]
+      if {![regexp {^(SDF|DFF|fake)} $master]} continue
+      set pin_name "[[$load getInst] getName]/[[$load getMTerm] getName]"
+      # OpenSTA names the pin without odb's escapes; a name that it reads as a pattern is tried as it stands.
+      set pin [get_pins -quiet [string map {\\ {}} $pin_name]]
+      if {[llength $pin] != 1} {
+        set pin [get_pins -quiet $pin_name]
+      }
+      if {[llength $pin] != 1} {
+        error "eco: new buffer $name drives $pin_name, which matches [llength $pin] pins"
+      }
+      set hold [get_property $pin slack_min]
+      if {$hold eq "INF" || $hold >= 25} continue
+      set setup [get_property $pin slack_max]
+      if {$setup ne "INF" && $setup < 40} {
+        puts [format "eco: hold %.1f ps at %s below new buffer %s kept, setup slack %.1f ps" $hold $pin_name \
+          $name $setup]
+        incr slew_hold_kept
+        continue
+      }
+      dict set touched [get_full_name [get_nets -of_objects $pin]] 1
+      insert_buffer -buffer_cell HB2xp67_ASAP7_75t_R -load_pins $pin -buffer_name eco_slew_hold_$slew_hold \
+        -net_name eco_slew_hold_net_$slew_hold
+      incr slew_hold
+    }
+  }
+}
+set_dont_use HB2xp67_ASAP7_75t_R
+puts "eco: $slew_hold delay cells for hold below new buffers, $slew_hold_kept kept for setup"
+
 # SIZING at the slow corner: threshold swaps only, which keep every wire (the kit's L, R and SL cells share one
 # layout), no new buffers, no cloning, and the kept hold cells untouched. In r14 the repair also sized cells up,
 # whose nets were then routed again through the congested squares (one net's capacitance doubled, -449.6 ps at
 # SS), and turned kept HB4 hold cells into fast buffers (hold -25.2 ps at FF); runs/r14-timing-eco.rst. On r16's
 # database a further repair with upsizing and buffering after the swaps took the estimate from -146.5 to
 # -122.9 ps for 397 buffers and 648 larger cells, about 1,800 more nets to route again, and is left out.
-set_dont_touch [get_cells -quiet {hold* eco_hold_*}]
+set_dont_touch [get_cells -quiet {hold* eco_hold_* eco_slew_hold_*}]
 repair_timing -setup -setup_margin 5 -sequence vt_swap -skip_buffering -skip_gate_cloning -skip_pin_swap \
   -skip_buffer_removal -max_passes 20
-unset_dont_touch [get_cells -quiet {hold* eco_hold_*}]
+unset_dont_touch [get_cells -quiet {hold* eco_hold_* eco_slew_hold_*}]
 puts [format "eco: after the threshold swaps, slow setup %.1f ps, %d endpoints below zero" [worst_slack -max] \
   [sta::endpoint_violation_count max]]
 

@@ -79,7 +79,9 @@ r19 (flow of commit 649135b on r18's detailed route; runs/r19-eco-slew-guard.rst
 net that the ECO's repair_design will buffer. Its sign-off, in groups: hold misses by at most 14.9 ps at FF (16
 endpoints) instead of 34.6, setup by 170.1 ps at SS on 2,146 endpoints and passes at TT and FF; routing, LVS, DRC,
 equivalence, IR and power pass. The remaining hold misses come from the same repair_design buffering below
-hold cells that stay.
+hold cells that stay. The ECO stage of the commit that follows 631481d puts a delay cell in front of each register
+or macro input that a new buffer of repair_design drives with under 25 ps of hold at SS (flow/eco.tcl); it is
+run as r20, and no figure in this README is from it.
 
 ## Targets
 
