@@ -53,6 +53,7 @@ Sign-off
    lvs, equiv, structure   pass                                       pass
    drc                     pass (94 of 468 windows)                   pass
    power, ir               143.8 mW at TT; VDD 2.18%, VSS 2.18%       143.7 mW; 2.17%, 2.18%
+   sdc, constrained, exceptions  pass (about 62 minutes)              pass
 
 Own checks: scan shift simulation PASS (16 chains, 14,681 flops), utilization 54.0% (aspect 1.500), SLVT 16.6%
 of 95,923 cells, macro power PASS (10 macros). scripts/clock_report.tcl on the sign-off's parasitics: lclk skew

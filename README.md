@@ -122,7 +122,7 @@ Rows without a mark are unchanged from run r09.
 | Idle standard-cell power | at most 15% of full load | r18: 14.2%: 12.21 mW idle against 85.92 mW at full load, TT (r16: 14.2%) | `signoff` power on the bench runs `idle` and `workload` | met |
 | Static IR drop | 3% per rail | r19: VDD 2.18% (15.2 mV), VSS 2.18% (15.2 mV) at 143.8 mW (r18: 2.17% and 2.18% at 143.7 mW) | `signoff` ir, fed at 24 + 24 bumps on 16 um pads | met |
 | Clock quality at the ports | port registers within 5% of the period of the mean arrival, clock slew 60 ps | r18: lclk port skew 56.5 / 54.8 / 54.3 ps at SS / TT / FF against 44.4 (117 of 5,111 port registers over at SS); clock slew 101.8 ps at TT on 22 pins (r11: 86.1 ps, 126 ps) | `signoff` clocks | open |
-| Constraints | no easier than the specification, nothing unconstrained, every exception with a reason | r18: pass (95,400 timed endpoints, 25 exceptions) | `signoff` sdc, constrained, exceptions | met |
+| Constraints | no easier than the specification, nothing unconstrained, every exception with a reason | r19: pass (25 exceptions; r18: pass, 95,400 timed endpoints) | `signoff` sdc, constrained, exceptions | met |
 | Macro power in the IR run | 4 mW per replay SRAM, 1.5 mW per register file | r19: every macro at or above its figure; r18: 4.05 mW per replay SRAM, 6.21 mW per register file | scripts/macro_power.py | met |
 | OCC pulses and aclk | exactly the programmed full-width pulses | r11 RTL: pass | scripts/occ_sim.sh | met |
 | No unknown control output after reset | none | r11 RTL: pass | scripts/four_state.sh | met |
@@ -137,10 +137,10 @@ from a report, a review or a failing test), the testbench with eleven runs that 
 and 99.6% of branches, mutants 29 of 30 and 19 of 20), the constraints for the three modes, 16 scan chains that
 shift whole on the routed netlist, and the flow stages from synthesis to GDS with the hand-off views
 (`make views`). On run r19's layout the detailed route is clean, and LVS, DRC, the routing check,
-equivalence, structure, placement, macros, grid, capacitance and the port buffers, static IR drop (2.18% on
-each rail), macro power, utilization (54.0%), SLVT share (16.6%), recovery and removal, setup at TT and FF,
-shift-mode and output timing, and the scan shift simulation pass; on r18's layout the constraint checks (sdc,
-constrained, exceptions) and idle power (14.2%) pass. The OCC and four-state simulations pass on the RTL of
+equivalence, structure, placement, macros, grid, the constraint checks (sdc, constrained, exceptions),
+capacitance and the port buffers, static IR drop (2.18% on each rail), macro power, utilization (54.0%), SLVT
+share (16.6%), recovery and removal, setup at TT and FF, shift-mode and output timing, and the scan shift
+simulation pass; on r18's layout idle power (14.2%) passes. The OCC and four-state simulations pass on the RTL of
 0a307fe.
 
 Open (each sign-off and own-check miss has its row in signoff/pending):
@@ -166,7 +166,7 @@ Open (each sign-off and own-check miss has its row in signoff/pending):
   counts (overflow 1,879 and 1,056); the cause was not traced.
 
 Timing, power, IR and own-check figures are from r19's clean route (the sign-off command's own extraction),
-flow of commit 649135b; clocks-item, constraint and idle-power figures from r18's (flow of d8b6951). The
+flow of commit 649135b; clocks-item and idle-power figures from r18's (flow of d8b6951). The
 `signoff` command is used as installed; no item is pending against the tool itself.
 
 ## Running
