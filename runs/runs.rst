@@ -229,4 +229,16 @@ overflow and DRC come from stages that these runs did not reach yet.
      - utilization 54.0%, SLVT 16.6%
      - r19-eco-slew-guard.rst
 
+   * - r20
+     - 0a307fe, r18's detailed route; delay cells below the slew repair's buffers where hold is short (flow of b90bab0)
+     - ECO with full reroute, route repair (one DRT-1231 restart), final, GDS; sign-off in four groups
+     - -230.7 SS extracted (2,174 endpoints); TT -50.0 (2); FF pass; one output -0.35
+     - -51.85 SS extracted
+     - pass at SS and TT; -9.1 FF in func (18 endpoints), -8.5 in shift (15)
+     - 1,056 (r18's; 701 in the ECO's global route)
+     - 40,900 to 492 in the ECO's four passes, 0 after the route repair; sign-off: routing, lvs and drc pass
+     - 95,939 routed
+     - utilization 54.0%, SLVT 16.6%
+     - r20-eco-slew-hold.rst
+
 Other records: r03-ci-rehearsal.rst (the CI run from a clean clone, and each own check failing on a bad input).

@@ -79,9 +79,15 @@ r19 (flow of commit 649135b on r18's detailed route; runs/r19-eco-slew-guard.rst
 net that the ECO's repair_design will buffer. Its sign-off, in groups: hold misses by at most 14.9 ps at FF (16
 endpoints) instead of 34.6, setup by 170.1 ps at SS on 2,146 endpoints and passes at TT and FF; routing, LVS, DRC,
 equivalence, IR and power pass. The remaining hold misses come from the same repair_design buffering below
-hold cells that stay. The ECO stage of the commit that follows 631481d puts a delay cell in front of each register
-or macro input that a new buffer of repair_design drives with under 25 ps of hold at SS (flow/eco.tcl); it is
-run as r20, and no figure in this README is from it.
+hold cells that stay. 
+
+r20 (flow of commit b90bab0, HEAD's flow, on r18's detailed route; runs/r20-eco-slew-hold.rst) puts a delay cell
+in front of each register or macro input that a new buffer of repair_design drives with under 25 ps of hold at
+SS. Hold then passes at SS and TT and misses by 9.1 ps at FF (18 endpoints; 8.5 ps in shift mode), but setup
+reads -230.7 ps at SS and -50.0 ps at TT on the packer's plan registers into beat_data, paths that the change
+did not touch: r18, r19 and r20 read -199.2, -170.1 and -230.7 ps there after three full reroutes of one
+placement, and one fabric output misses by 0.35 ps. The table gives r19's figures, with r20's where they
+differ.
 
 ## Targets
 
@@ -100,8 +106,8 @@ Rows without a mark are unchanged from run r09.
 
 | Target | Limit | Measured | Source | State |
 | --- | --- | --- | --- | --- |
-| Setup, extracted, all modes and corners | 0 ps | r19: func and capture -170.1 ps at SS (2,146 endpoints; the packer's plan registers into beat_data), TT, FF, shift mode and outputs pass (r18: -199.2 / -12.0 ps at SS / TT; r16: -265.1 / -54.2 ps) | `signoff` slack | open |
-| Hold, extracted | 0 ps | r19: func and capture -5.0 / -8.4 / -14.9 ps at SS / TT / FF (1 / 1 / 16 endpoints), shift -1.1 / -4.8 / -11.1 ps, on fabric data inputs of the packer whose net the ECO's slew repair buffered (r18: -28.7 / -29.6 / -34.6 ps; r16: -10.0 ps at FF only) | `signoff` slack | open |
+| Setup, extracted, all modes and corners | 0 ps | r19: func and capture -170.1 ps at SS (2,146 endpoints; the packer's plan registers into beat_data), TT, FF, shift mode and outputs pass; r20 (HEAD's flow): -230.7 / -50.0 ps at SS / TT, one output -0.35 ps (r18: -199.2 / -12.0 ps; r16: -265.1 / -54.2 ps) | `signoff` slack | open |
+| Hold, extracted | 0 ps | r19: func and capture -5.0 / -8.4 / -14.9 ps at SS / TT / FF (1 / 1 / 16 endpoints), shift -1.1 / -4.8 / -11.1 ps, on fabric data inputs of the packer whose net the ECO's slew repair buffered; r20 (HEAD's flow): SS and TT pass, FF -9.1 ps (18), shift -8.5 ps (15) (r18: -34.6 ps at FF; r16: -10.0 ps at FF only) | `signoff` slack | open |
 | Recovery and removal | 0 ps | r19: pass in every mode and corner (r09: -115 ps in shift) | `signoff` slack | met |
 | Transmit throughput | 4.0 cycles per flit | r11: 4.000 | bench run workload | met |
 | Receive throughput | 4.0 cycles per flit | r11: 4.000 | bench run workload | met |
@@ -144,14 +150,15 @@ simulation pass; on r18's layout idle power (14.2%) passes. The OCC and four-sta
 0a307fe.
 
 Open (each sign-off and own-check miss has its row in signoff/pending):
-- setup at SS: -170.1 ps on 2,146 endpoints (r19), on the packer's plan registers into beat_data. The repair
+- setup at SS: -170.1 ps on 2,146 endpoints (r19; -230.7 ps in r20 with -50.0 ps at TT, and one fabric output
+  at -0.35 ps), on the packer's plan registers into beat_data; each full reroute of the ECO moves it by tens of ps. The repair
   stages route the repaired design globally in full (their incremental route stops with GRT-0228 at the lower
   layers' real capacity), and that route gives the packer's critical nets no preference in the squares that
   still overflow (1,056 in r18's global route);
-- hold: up to -14.9 ps at FF (16 endpoints in func and capture, 14 in shift) and -5.0 ps at SS on fabric data
-  inputs of the packer (r19): the ECO's repair_design buffers the port buffers' long nets and takes off wire
-  delay that the hold probes had counted; the paths below the nets that it buffers need their hold timed again
-  after the repair;
+- hold at FF: -9.1 ps on 18 endpoints in func and capture and -8.5 ps on 15 in shift (r20; r19: -14.9 ps, and
+  -5.0 ps at SS), on fabric data inputs of the packer, whose port buffers' long nets the ECO's repair_design
+  buffers, and on one scan link inside the entry registers; r20's delay cells below those buffers, guarded at
+  25 ps of hold at SS, do not cover FF there;
 - slew on 132 pins at SS (r19), led by the clock-gate test-enable pins in the clock and reset unit (up to
   1.09 ns; the OCCs' two hang on one INVx1), which the ECO's repair_design left; not traced;
 - the flow's repair stages on global routes still time lclk into aclk with both corners in one session, where
@@ -166,7 +173,8 @@ Open (each sign-off and own-check miss has its row in signoff/pending):
   counts (overflow 1,879 and 1,056); the cause was not traced.
 
 Timing, power, IR and own-check figures are from r19's clean route (the sign-off command's own extraction),
-flow of commit 649135b; clocks-item and idle-power figures from r18's (flow of d8b6951). The
+flow of commit 649135b, with r20's (flow of b90bab0, HEAD's) beside them where the table names them;
+clocks-item and idle-power figures are from r18's (flow of d8b6951). The
 `signoff` command is used as installed; no item is pending against the tool itself.
 
 ## Running
