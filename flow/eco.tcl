@@ -63,11 +63,13 @@ if {[llength $removed] > 0} {
 }
 puts "eco: removed [llength $removed] hold cells"
 
-# HOLD: a delay cell in front of each endpoint that a one-corner session found below zero (r13: the first flop
-# of scan chain 15 in shift mode, -9.3 ps at SS). HB2 gives about 40 ps at the slow corner and 15 at the fast
-# one. An endpoint whose setup slack here is under 60 ps is left as it is and reported: the cell costs 40 ps of
-# it at the slow corner. In r16 a guard of 150 ps kept six fabric-input misses of up to -20.4 ps at FF whose
-# setup slack was 87 to 134 ps, and sign-off found four of them at -10.0 ps (runs/r17-eco-slew-ties.rst).
+# HOLD: a delay cell in front of each endpoint that a one-corner session found below 10 ps (eco_select.py's
+# HOLD_LIST_PS; r13: the first flop of scan chain 15 in shift mode, -9.3 ps at SS). Up to r20 only endpoints
+# below zero were listed, and the full reroute moved hold at FF by up to 10 ps (runs/r20-eco-slew-hold.rst).
+# HB2 gives about 40 ps at the slow corner and 15 at the fast one. An endpoint whose setup slack here is under
+# 60 ps is left as it is and reported: the cell costs 40 ps of it at the slow corner. In r16 a guard of 150 ps
+# kept six fabric-input misses of up to -20.4 ps at FF whose setup slack was 87 to 134 ps, and sign-off found
+# four of them at -10.0 ps (runs/r17-eco-slew-ties.rst).
 set handle [open $::env(ECO_HOLD)]
 set inserted 0
 unset_dont_use HB2xp67_ASAP7_75t_R
@@ -106,13 +108,21 @@ foreach port {TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L} {
 # long logic nets of the packer and unpacker and on the OCCs' scan-enable nets, and 4 over their capacitance
 # limit. repair_design buffers them on the extracted parasitics, 10% inside both limits for the nets that the
 # detailed router will route again. It may resize a driver; a hold cell that it resizes gets its master back.
+# repair_design leaves a net alone that the case analysis holds constant, and the functional SDC holds test_mode,
+# scan_en and the scan inputs: in r20 one INVx1 drove the OCCs' two test-enable pins 250 um apart (1.07 ns of slew
+# at SS), the test_mode port drove the root gates' test enables (0.66 ns), and the OCCs' shift selects and
+# synchronizer inputs were over the limit too. Sign-off checks slew in every mode, so the case analysis is lifted
+# while repair_design runs, as in place.tcl for scan_en.
 set hold_masters [dict create]
 foreach inst [$block getInsts] {
   if {[string match hold* [$inst getName]] || [string match eco_hold_* [$inst getName]]} {
     dict set hold_masters [$inst getName] [[$inst getMaster] getName]
   }
 }
+set test_ports [get_ports {test_mode scan_en scan_in*}]
+unset_case_analysis $test_ports
 repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 $test_ports
 set restored 0
 dict for {name master} $hold_masters {
   set inst [$block findInst $name]
@@ -129,8 +139,10 @@ puts [format "eco: after the ties and repair_design, slow setup %.1f ps, %d endp
 # probes counted. In r19 the port buffers' nets of fabric inputs were buffered so (wire17295 and others), and
 # sign-off found -5.0 ps at SS and -14.9 ps at FF on their entry registers, about 10 ps worse at FF than at SS
 # (runs/r19-eco-slew-guard.rst). Each register or macro input that a new buffer drives directly gets a delay
-# cell in front when its hold slack here, at the slow corner, is under 25 ps (the fast corner's 10 ps and the
-# probes' 15 ps margin), unless its setup slack is under 40 ps, the delay cell's cost at the slow corner.
+# cell in front when its hold slack here, at the slow corner, is under 50 ps, unless its setup slack is under
+# 40 ps, the delay cell's cost at the slow corner. r20 used 25 ps and sign-off found -9.1 ps at FF on
+# entry_data[1494] from fab_tx_data[470], whose hold slack at SS was 35.7 ps: on these fabric inputs hold at FF
+# lies about 45 ps below hold at SS (runs/r20-eco-slew-hold.rst).
 set slew_hold 0
 set slew_hold_kept 0
 unset_dont_use HB2xp67_ASAP7_75t_R
@@ -153,7 +165,7 @@ foreach inst [$block getInsts] {
         error "eco: new buffer $name drives $pin_name, which matches [llength $pin] pins"
       }
       set hold [get_property $pin slack_min]
-      if {$hold eq "INF" || $hold >= 25} continue
+      if {$hold eq "INF" || $hold >= 50} continue
       set setup [get_property $pin slack_max]
       if {$setup ne "INF" && $setup < 40} {
         puts [format "eco: hold %.1f ps at %s below new buffer %s kept, setup slack %.1f ps" $hold $pin_name \
@@ -252,6 +264,10 @@ puts "eco: $swapped cells changed flavour only, $moved new, resized or moved, wi
 # GUIDES: the global router's incremental mode stops on this database (GRT-0703, it finds no segment to a pin
 # in the detailed wires), so the global route runs again in full with the settings of global_route.tcl. Its
 # guides lead the stripped nets and any net that the detailed router later rips up; kept wires stay as they are.
-global_route -allow_congestion -congestion_iterations 8 -verbose
+# Since r21 the worst 3% of nets by setup slack at SS (this session's timing) are routed first and kept off
+# detours: r18 to r20 read -199.2, -170.1 and -230.7 ps at SS on the packer's plan registers into beat_data
+# after three full reroutes of one placement, and r20's final route gave a select net of that mux (_049468_)
+# 73 fF of wire where r18's detailed route had 48 fF (runs/r20-eco-slew-hold.rst).
+global_route -allow_congestion -congestion_iterations 8 -critical_nets_percentage 3 -verbose
 
 write_db $build/10_eco_edit.odb

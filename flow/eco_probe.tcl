@@ -4,7 +4,8 @@
 # Writes, for each delay or buffer cell that the flow's hold repair inserted (named hold*), its worst setup
 # and hold slack through its output and its input and output arrivals, in ps; in the slow functional session
 # also the driver of each buffer's input net, so that eco_select.py can follow buffer trees; at the slow corner
-# the worst slew at each buffer's loads; and every endpoint whose hold slack is below 3 ps.
+# the worst slew at each buffer's loads; and every endpoint whose hold slack is below 10 ps (eco_select.py's
+# HOLD_LIST_PS).
 set input $::env(ECO_INPUT)
 set corners [list $::env(ECO_CORNER)]
 source flow/corners.tcl
@@ -59,13 +60,13 @@ foreach inst [get_cells *] {
   incr count
 }
 
-# Hold endpoints below 3 ps, with their worst slack, as "endpoint" rows.
+# Hold endpoints below 10 ps, with their worst slack, as "endpoint" rows.
 set ends 0
-foreach path [sta::find_timing_paths -path_delay min -slack_max 3 -group_path_count 10000 -endpoint_path_count 1] {
+foreach path [sta::find_timing_paths -path_delay min -slack_max 10 -group_path_count 10000 -endpoint_path_count 1] {
   set pin [[$path vertex] pin]
   puts $out [join [list endpoint:[get_full_name $pin] - - [expr {[$path slack] * 1e12}] - - - - - -] \t]
   incr ends
 }
 close $out
 file rename -force $::env(ECO_OUT).new $::env(ECO_OUT)
-puts "eco_probe: $count buffers, $ends hold endpoints below 3 ps, corner $::env(ECO_CORNER), mode $mode"
+puts "eco_probe: $count buffers, $ends hold endpoints below 10 ps, corner $::env(ECO_CORNER), mode $mode"

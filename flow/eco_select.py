@@ -17,8 +17,10 @@ probes timed. In r18 the cell between fab_tx_data[423] and its port buffer was r
 slack at FF, of which about 200 ps was the wire delay of the port buffer's 78 fF net (661 ps of slew at the
 register's D pin); repair_design then buffered that net, and sign-off found -34.6 ps at FF and -28.7 ps at SS.
 
-Endpoints that miss hold at some corner and mode (the tables' "endpoint:" rows) are listed in OUT_HOLD with
-their worst slack; eco.tcl puts a delay cell in front of each.
+Endpoints whose hold slack at some corner and mode is below HOLD_LIST_PS (the tables' "endpoint:" rows) are
+listed in OUT_HOLD with their worst slack; eco.tcl puts a delay cell in front of each. Up to r20 only misses below
+0 ps were listed, and the ECO's full reroute moved fast-corner hold by up to 10 ps: r20's sign-off found -9.1 ps at
+FF on an entry register whose probe had read +0.3 ps, and -8.5 ps on a scan link that the probes had not listed.
 
 usage: eco_select.py TABLE_DIR OUT_LIST OUT_HOLD OUT_REPORT
 """
@@ -28,6 +30,8 @@ from collections import Counter
 
 SETUP_LIMIT_PS = 10.0
 HOLD_MARGIN_PS = 15.0
+# Endpoints below this hold slack at some corner and mode get a delay cell (eco_probe.tcl writes those below 10 ps).
+HOLD_LIST_PS = 10.0
 # 320 ps, the SDC's limit, less repair_design's 10% margin in eco.tcl.
 SLEW_LIMIT_PS = 288.0
 CORNERS = ("slow", "typical", "fast")
@@ -169,7 +173,7 @@ def main():
     with open(out_list, "w") as handle:
         for name in sorted(removed):
             handle.write(name + "\n")
-    misses = {pin: slack for pin, slack in ends.items() if slack < 0}
+    misses = {pin: slack for pin, slack in ends.items() if slack < HOLD_LIST_PS}
     with open(out_hold, "w") as handle:
         for pin, slack in sorted(misses.items()):
             handle.write(f"{pin}\t{slack:.1f}\n")
@@ -184,7 +188,7 @@ def main():
             handle.write(f"removed {master} {count}\n")
         total = sum(delay[(n, 'slow')] for n in removed)
         handle.write(f"removed delay at slow corner {total:.0f} ps in all\n")
-        handle.write(f"hold endpoints below 0 ps at some corner and mode {len(misses)}\n")
+        handle.write(f"hold endpoints below {HOLD_LIST_PS:g} ps at some corner and mode {len(misses)}\n")
         for pin, slack in sorted(misses.items()):
             handle.write(f"  {pin} {slack:.1f} ps\n")
     print(open(out_report).read(), end="")

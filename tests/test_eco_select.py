@@ -86,11 +86,12 @@ def test_only_the_cells_above_a_slow_net_stay(tmp_path):
     assert removed == ["hold_c"]
 
 
-def test_hold_misses_are_listed(tmp_path):
-    write_tables(tmp_path, chain(200, 200), ends=[("u_a/SI", -9.3), ("u_b/D", 1.0)])
+def test_hold_endpoints_below_the_listing_margin_are_listed(tmp_path):
+    # below 10 ps is listed, so that a delay cell covers the reroute's drift at FF; 10 ps and above is not
+    write_tables(tmp_path, chain(200, 200), ends=[("u_a/SI", -9.3), ("u_b/D", 1.0), ("u_c/D", 10.0)])
     result, _, hold = run(tmp_path)
     assert result.returncode == 0, result.stderr
-    assert hold.read_text() == "u_a/SI\t-9.3\n"
+    assert hold.read_text() == "u_a/SI\t-9.3\nu_b/D\t1.0\n"
 
 
 def test_fails_on_a_missing_table(tmp_path):
