@@ -24,15 +24,27 @@ proc strip_listed_nets {path tag} {
   return $stripped
 }
 
-# Takes the wires off every net that is not a supply net, keeping the global route's guides, so that the detailed
-# router routes the whole level anew. Returns the count of nets whose wires were taken off; fails when the
-# database holds no guides, since the router would then have nothing to follow.
+# Takes the wires off every net that is neither a supply nor a clock net, keeping the global route's guides, so
+# that the detailed router routes the rest of the level anew around the clock trees' wires. Returns the count of
+# nets whose wires were taken off; fails when the database holds no guides, since the router would then have
+# nothing to follow, or when it holds no clock net with wires.
+# Up to r21 the clock nets were routed anew too. Their new wires moved the trees' arrivals, at FF by up to 15 ps
+# on scan links and register-file inputs that the ECO's probes had timed on the first route with 10 ps of hold
+# or more (u_rx_unpack.parsed_slot[46] into tail[70]/SI: -1.4 ps at FF in r20 and in r21), and no later stage
+# times them again.
 proc strip_all_nets {} {
   set block [ord::get_db_block]
   set stripped 0
   set guided 0
+  set clocks 0
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[$net getSigType] eq "CLOCK"} {
+      if {[$net getWire] ne "NULL"} {
+        incr clocks
+      }
+      continue
+    }
     if {[llength [$net getGuides]] > 0} {
       incr guided
     }
@@ -44,6 +56,9 @@ proc strip_all_nets {} {
   if {$guided == 0} {
     error "strip_all_nets: the database holds no global-route guides"
   }
-  puts "strip_all_nets: $guided nets have guides"
+  if {$clocks == 0} {
+    error "strip_all_nets: the database holds no routed clock net"
+  }
+  puts "strip_all_nets: $guided nets have guides, $clocks clock nets keep their wires"
   return $stripped
 }
