@@ -240,5 +240,17 @@ overflow and DRC come from stages that these runs did not reach yet.
      - 95,939 routed
      - utilization 54.0%, SLVT 16.6%
      - r20-eco-slew-hold.rst
+   * - r21
+     - 0a307fe, r18's detailed route; delay cells on endpoints within 10 ps of hold, guard 50 ps below the slew
+       repair, test nets in the slew repair, critical nets first in the ECO's global route (flow of c3525ff)
+     - ECO with full reroute, route repair, final, GDS; sign-off in five groups, idle power and clocks
+     - -197.6 SS extracted (2,078 endpoints); TT -12.2 (1); FF pass; two outputs -4.4
+     - -49.55 SS extracted
+     - pass at SS and TT; -4.5 FF in func (9 endpoints), -3.9 in shift (8)
+     - 1,056 (r18's; 759 in the ECO's global route)
+     - 40,581 to 656 in the ECO's four passes, 0 after the route repair; sign-off: routing, lvs and drc pass
+     - 96,170 routed
+     - utilization 54.1%, SLVT 16.5%
+     - r21-eco-hold-list.rst
 
 Other records: r03-ci-rehearsal.rst (the CI run from a clean clone, and each own check failing on a bad input).

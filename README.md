@@ -8,7 +8,7 @@ holds configuration and error counters. The block is flat in ASAP7 with ten SRAM
 1.125 GHz at the SS corner (0.63 V, 100 C), with an on-chip clock controller on each fast clock and three modes
 (func, shift, capture).
 
-![Routed layout, run r19 (M2 to M7, no router violation)](runs/r19-routed.png)
+![Routed layout, run r21 (M2 to M7, no router violation)](runs/r21-routed.png)
 
 The design is not signed off. The RTL is frozen at commit 17dd748; one change since, with its reason, is commit
 0a307fe (the receive input register loads zeros while the PHY's valid is low, for idle power). The flow runs from
@@ -86,8 +86,19 @@ in front of each register or macro input that a new buffer of repair_design driv
 SS. Hold then passes at SS and TT and misses by 9.1 ps at FF (18 endpoints; 8.5 ps in shift mode), but setup
 reads -230.7 ps at SS and -50.0 ps at TT on the packer's plan registers into beat_data, paths that the change
 did not touch: r18, r19 and r20 read -199.2, -170.1 and -230.7 ps there after three full reroutes of one
-placement, and one fabric output misses by 0.35 ps. The table gives r19's figures, with r20's where they
-differ.
+placement, and one fabric output misses by 0.35 ps.
+
+r21 (flow of commit c3525ff on r18's detailed route; runs/r21-eco-hold-list.rst) puts a delay cell on every
+endpoint that some one-corner probe reads within 10 ps of hold (r20: below 0 ps), raises the guard below the slew
+repair's buffers to 50 ps at SS, lets repair_design see the test nets that the functional SDC holds constant, and
+routes the worst 3% of nets by setup slack first in the ECO's global route. Its sign-off in groups: hold misses
+only at FF, by 4.5 ps on 9 endpoints (3.9 ps on 8 in shift mode); the clock and reset unit's test-enable pins
+leave the slew list, but 153 pins on the packer's logic nets remain over it; setup misses by 197.6 ps at SS on
+2,078 endpoints and by 12.2 ps at TT on one, in the range of r18 to r20, and two fabric outputs by 4.4 ps; routing,
+LVS, DRC, equivalence, structure, placement, macros, grid, power, IR and the constraint checks pass. The
+remaining hold misses at FF are paths whose clock arrivals moved when the ECO's route gave the clock trees new
+wires; since commit c9a1bac the ECO's route keeps them. The table gives r21's figures, with earlier runs' beside
+them.
 
 ## Targets
 
@@ -102,37 +113,39 @@ antenna, drc). Figures marked r18 come from run r18 (same RTL, flow of commit d8
 with sign-off in groups on its final layout (every block check but lock, the function group, crossings, gatesim,
 rtl, size, frozen and the project group). Figures marked r19 come from run r19 (the ECO and later stages of
 commit 649135b on r18's detailed route), with sign-off in the same groups but for clocks and the idle power run.
+Figures marked r21 come from run r21 (the ECO and later stages of commit c3525ff on r18's detailed route), with
+sign-off in the same groups as r18.
 Rows without a mark are unchanged from run r09.
 
 | Target | Limit | Measured | Source | State |
 | --- | --- | --- | --- | --- |
-| Setup, extracted, all modes and corners | 0 ps | r19: func and capture -170.1 ps at SS (2,146 endpoints; the packer's plan registers into beat_data), TT, FF, shift mode and outputs pass; r20 (HEAD's flow): -230.7 / -50.0 ps at SS / TT, one output -0.35 ps (r18: -199.2 / -12.0 ps; r16: -265.1 / -54.2 ps) | `signoff` slack | open |
-| Hold, extracted | 0 ps | r19: func and capture -5.0 / -8.4 / -14.9 ps at SS / TT / FF (1 / 1 / 16 endpoints), shift -1.1 / -4.8 / -11.1 ps, on fabric data inputs of the packer whose net the ECO's slew repair buffered; r20 (HEAD's flow): SS and TT pass, FF -9.1 ps (18), shift -8.5 ps (15) (r18: -34.6 ps at FF; r16: -10.0 ps at FF only) | `signoff` slack | open |
+| Setup, extracted, all modes and corners | 0 ps | r21: func and capture -197.6 ps at SS (2,078 endpoints, 49.55 ns in all; the packer's plan registers into beat_data), -12.2 ps at TT (1), FF and shift mode pass; fabric outputs -4.4 ps at SS (2) (r20: -230.7 / -50.0 ps; r19: -170.1 ps, TT passes; r18: -199.2 / -12.0 ps) | `signoff` slack | open |
+| Hold, extracted | 0 ps | r21: SS and TT pass; FF -4.5 ps in func and capture (9 endpoints), -3.9 ps in shift (8), on scan links and register-file inputs whose clock arrivals the ECO's reroute of the clock trees moved, and one fabric input kept for setup (r20: -9.1 ps at FF; r19: -14.9 ps at FF and -5.0 ps at SS; r18: -34.6 ps) | `signoff` slack | open |
 | Recovery and removal | 0 ps | r19: pass in every mode and corner (r09: -115 ps in shift) | `signoff` slack | met |
 | Transmit throughput | 4.0 cycles per flit | r11: 4.000 | bench run workload | met |
 | Receive throughput | 4.0 cycles per flit | r11: 4.000 | bench run workload | met |
 | Header latency, fabric to PHY | 8 cycles | r11: 8 | bench run latency | met |
 | Receive latency, PHY to fabric | 13 cycles | r11: 10 | bench run latency | met |
 | Cells as placed | about 50,000 | r11: 92,406 with taps and port buffers (93,986 routed, fill and taps left out) | run r11 | open |
-| Utilization | 54% | r19: 54.0% routed (cells and macros over the core; r16: 53.2%) | scripts/utilization.py | met |
+| Utilization | 54% | r21: 54.1% routed (cells and macros over the core; r19: 54.0%, r16: 53.2%) | scripts/utilization.py | met |
 | Core aspect (height / width) | about 1.5 | r11: 1.500 (core 168.48 x 252.72 um) | scripts/utilization.py | met |
-| SLVT share | at most 28% of cells | r19: 16.6% of 95,923 cells (r16: 18.3%) | scripts/slvt_share.py | met |
-| Skew within a domain | 80 ps | r19: lclk 170 / 146 / 136 ps at SS / TT / FF (r18: 169 / 145 / 135; r16: 143 / 124 / 117); rclk 48 / 43 / 42; aclk 69 / 58 / 53 | scripts/clock_report.tcl on extracted parasitics | open (lclk) |
-| Insertion delay | 350 ps lclk and rclk, 420 ps aclk | r19: lclk 705 / 547 / 461 ps at SS / TT / FF; rclk 401 / 300 / 246; aclk 690 / 524 / 435 (r18: lclk 703 / 546 / 460) | scripts/clock_report.tcl | open (SS; lclk and aclk at every corner) |
-| Global-route overflow | none | r18 and r19: 1,056 (757 and 749 in the ECO's global route); r16: 1,833 after 8 iterations at the lower layers' real capacity (M2 to M4 at 50, 55 and 70% of their tracks), 442 in one square of the packer's side (r13: 640 at 75% of every layer) | run r16 | open |
-| Detailed route | no violation | r19: 0 after the ECO's full reroute (471 after four passes) and the route repair stage; sign-off's routing check passes, no open net (r18, r16: 0) | run r19, `signoff` routing | met |
-| LVS | no open or short | r19: pass (r18, r16: pass; r15: 385 shorts) | `signoff` lvs | met |
-| DRC | no marker beyond a stock block's | r19 and r18: pass on 94 of 468 windows (default seed); r16: pass with the default seed and seed 2 | `signoff` drc | met |
-| Slew and load, port buffers | Liberty's and the SDC's limits, a buffer at every port | r19: slew over 320 ps on 132 pins at SS (103 TT, 104 FF), worst 1.087 ns on the OCCs' clock-gate test-enable pins; capacitance and port buffers pass (r18: 135 pins; r16: 2,977 pins, worst 17.55 ns on one tie cell) | `signoff` electrical | open |
-| Function and logic on the final netlist | pass | r11: design, bench, coverage, mutants, gatesim (22 items), size, equiv, rtl, structure, crossings pass; r19: equiv and structure pass after the ECO and route repair | `signoff` | met |
-| Idle standard-cell power | at most 15% of full load | r18: 14.2%: 12.21 mW idle against 85.92 mW at full load, TT (r16: 14.2%) | `signoff` power on the bench runs `idle` and `workload` | met |
-| Static IR drop | 3% per rail | r19: VDD 2.18% (15.2 mV), VSS 2.18% (15.2 mV) at 143.8 mW (r18: 2.17% and 2.18% at 143.7 mW) | `signoff` ir, fed at 24 + 24 bumps on 16 um pads | met |
+| SLVT share | at most 28% of cells | r21: 16.5% of 96,170 cells (r19: 16.6%; r16: 18.3%) | scripts/slvt_share.py | met |
+| Skew within a domain | 80 ps | r21: lclk 180 / 155 / 144 ps at SS / TT / FF (r19: 170 / 146 / 136; r16: 143 / 124 / 117); rclk 51 / 46 / 44; aclk 69 / 58 / 53 | scripts/clock_report.tcl on extracted parasitics | open (lclk) |
+| Insertion delay | 350 ps lclk and rclk, 420 ps aclk | r21: lclk 715 / 556 / 469 ps at SS / TT / FF; rclk 401 / 301 / 247; aclk 695 / 529 / 439 (r19: lclk 705 / 547 / 461) | scripts/clock_report.tcl | open (SS; lclk and aclk at every corner) |
+| Global-route overflow | none | r18 to r21: 1,056 (749, 701 and 759 in the ECO's global route of r19 to r21); r16: 1,833 after 8 iterations at the lower layers' real capacity (M2 to M4 at 50, 55 and 70% of their tracks), 442 in one square of the packer's side (r13: 640 at 75% of every layer) | run r16 | open |
+| Detailed route | no violation | r21: 0 after the ECO's full reroute (656 after four passes) and the route repair stage; sign-off's routing check passes, no open net (r19, r18, r16: 0) | run r21, `signoff` routing | met |
+| LVS | no open or short | r21: pass (r19, r18, r16: pass; r15: 385 shorts) | `signoff` lvs | met |
+| DRC | no marker beyond a stock block's | r21, r19 and r18: pass on 94 of 468 windows (default seed); r16: pass with the default seed and seed 2 | `signoff` drc | met |
+| Slew and load, port buffers | Liberty's and the SDC's limits, a buffer at every port | r21: slew over 320 ps on 153 pins at SS (124 TT, 117 FF), worst 0.662 ns at the far loads of a packer select net whose final route is longer than the one that the ECO timed; the test-enable pins of r19 and r20 (up to 1.087 ns) pass; capacitance and port buffers pass (r19: 132 pins; r16: 2,977 pins) | `signoff` electrical | open |
+| Function and logic on the final netlist | pass | r11: design, bench, coverage, mutants, gatesim (22 items), size, equiv, rtl, structure, crossings pass; r21: equiv and structure pass after the ECO and route repair | `signoff` | met |
+| Idle standard-cell power | at most 15% of full load | r21: 14.2%: 12.22 mW idle against 86.00 mW at full load, TT (r18: 14.2%, 12.21 against 85.92 mW) | `signoff` power on the bench runs `idle` and `workload` | met |
+| Static IR drop | 3% per rail | r21: VDD 2.18% (15.2 mV), VSS 2.18% at 143.8 mW (r19: 2.18% at 143.8 mW; r18: 2.17% and 2.18%) | `signoff` ir, fed at 24 + 24 bumps on 16 um pads | met |
 | Clock quality at the ports | port registers within 5% of the period of the mean arrival, clock slew 60 ps | r18: lclk port skew 56.5 / 54.8 / 54.3 ps at SS / TT / FF against 44.4 (117 of 5,111 port registers over at SS); clock slew 101.8 ps at TT on 22 pins (r11: 86.1 ps, 126 ps) | `signoff` clocks | open |
-| Constraints | no easier than the specification, nothing unconstrained, every exception with a reason | r19: pass (25 exceptions; r18: pass, 95,400 timed endpoints) | `signoff` sdc, constrained, exceptions | met |
-| Macro power in the IR run | 4 mW per replay SRAM, 1.5 mW per register file | r19: every macro at or above its figure; r18: 4.05 mW per replay SRAM, 6.21 mW per register file | scripts/macro_power.py | met |
+| Constraints | no easier than the specification, nothing unconstrained, every exception with a reason | r21 and r19: pass (25 exceptions; r18: pass, 95,400 timed endpoints) | `signoff` sdc, constrained, exceptions | met |
+| Macro power in the IR run | 4 mW per replay SRAM, 1.5 mW per register file | r21: 4.05 mW per replay SRAM, 6.21 mW per register file, every macro at or above its figure (r19, r18: the same) | scripts/macro_power.py | met |
 | OCC pulses and aclk | exactly the programmed full-width pulses | r11 RTL: pass | scripts/occ_sim.sh | met |
 | No unknown control output after reset | none | r11 RTL: pass | scripts/four_state.sh | met |
-| Scan shift through every chain | whole pattern out | r19: pass, 16 chains, 14,681 flops, final routed netlist (r18, r16: pass) | scripts/scan_shift.sh | met |
+| Scan shift through every chain | whole pattern out | r21: pass, 16 chains, 14,681 flops, final routed netlist (r19, r18, r16: pass) | scripts/scan_shift.sh | met |
 | Coverage, lines and branches | 90% | r11: 99.8% and 99.6% (mutants 29 of 30, control 19 of 20) | `signoff` coverage | met |
 
 ## What is closed and what is open
@@ -142,39 +155,44 @@ Closed: the specification (doc/), the protocol models (`make model`), the RTL of
 from a report, a review or a failing test), the testbench with eleven runs that all pass (coverage 99.8% of lines
 and 99.6% of branches, mutants 29 of 30 and 19 of 20), the constraints for the three modes, 16 scan chains that
 shift whole on the routed netlist, and the flow stages from synthesis to GDS with the hand-off views
-(`make views`). On run r19's layout the detailed route is clean, and LVS, DRC, the routing check,
+(`make views`). On run r21's layout the detailed route is clean, and LVS, DRC, the routing check,
 equivalence, structure, placement, macros, grid, the constraint checks (sdc, constrained, exceptions),
-capacitance and the port buffers, static IR drop (2.18% on each rail), macro power, utilization (54.0%), SLVT
-share (16.6%), recovery and removal, setup at TT and FF, shift-mode and output timing, and the scan shift
-simulation pass; on r18's layout idle power (14.2%) passes. The OCC and four-state simulations pass on the RTL of
+capacitance and the port buffers, static IR drop (2.18% on each rail), macro power, utilization (54.1%), SLVT
+share (16.5%), recovery and removal, hold at SS and TT, setup at FF, shift-mode setup, and the scan shift
+simulation pass, and so does idle power (14.2%). The OCC and four-state simulations pass on the RTL of
 0a307fe.
 
 Open (each sign-off and own-check miss has its row in signoff/pending):
-- setup at SS: -170.1 ps on 2,146 endpoints (r19; -230.7 ps in r20 with -50.0 ps at TT, and one fabric output
-  at -0.35 ps), on the packer's plan registers into beat_data; each full reroute of the ECO moves it by tens of ps. The repair
+- setup at SS: -197.6 ps on 2,078 endpoints and -12.2 ps at TT on one (r21; r18 to r20: -199.2, -170.1 and
+  -230.7 ps), on the packer's plan registers into beat_data through the slot multiplexer's select nets, and
+  two fabric outputs at -4.4 ps; each full reroute of the ECO moves it by tens of ps, and routing the worst 3%
+  of nets first in the ECO's global route (r21) did not take it out of that range. The repair
   stages route the repaired design globally in full (their incremental route stops with GRT-0228 at the lower
   layers' real capacity), and that route gives the packer's critical nets no preference in the squares that
   still overflow (1,056 in r18's global route);
-- hold at FF: -9.1 ps on 18 endpoints in func and capture and -8.5 ps on 15 in shift (r20; r19: -14.9 ps, and
-  -5.0 ps at SS), on fabric data inputs of the packer, whose port buffers' long nets the ECO's repair_design
-  buffers, and on one scan link inside the entry registers; r20's delay cells below those buffers, guarded at
-  25 ps of hold at SS, do not cover FF there;
-- slew on 132 pins at SS (r19), led by the clock-gate test-enable pins in the clock and reset unit (up to
-  1.09 ns; the OCCs' two hang on one INVx1), which the ECO's repair_design left; not traced;
+- hold at FF: -4.5 ps on 9 endpoints in func and capture and -3.9 ps on 8 in shift (r21; r20: -9.1 ps), on scan
+  links and register-file inputs that the ECO's probes timed with 10 ps or more before its route gave the clock
+  trees new wires, and on one fabric input whose delay cell the ECO left out for setup; the ECO's route keeps
+  the clock wires since commit c9a1bac, which no layout has yet been signed off with;
+- slew on 153 pins at SS (r21), on the packer's logic nets whose wire the ECO's full reroute lengthened after
+  repair_design had timed the first route (one select net from 48 to 73 fF, 0.66 ns at its far loads);
 - the flow's repair stages on global routes still time lclk into aclk with both corners in one session, where
   aclk's latency mixes them, and pad paths for hold misses that sign-off, one corner at a time, does not see; the
   ECO stage takes such padding off afterwards where hold allows, but the repair itself is unchanged;
-- clocks: every domain's insertion at SS and lclk's and aclk's at every corner (r19: lclk 705, 547 and 461 ps),
-  lclk's skew (170 ps at SS), lclk's port skew (r18: 56.5 ps against 44.4) and clock slew at TT (r18: 101.8 ps
-  on 22 pins); the latest lclk sinks are the packer's entry registers; the clocks item was not run on r19;
-- without a check of their own: the cell count (95,923 routed against the planned 50,000) and the trunks'
+- clocks: every domain's insertion at SS and lclk's and aclk's at every corner (r21: lclk 715, 556 and 469 ps),
+  lclk's skew (180 ps at SS), lclk's port skew (r18: 56.5 ps against 44.4) and clock slew at TT (r18: 101.8 ps
+  on 22 pins); the earliest lclk sinks are the OCC's own five registers, about 65 ps ahead of the rest, the
+  latest the packer's entry registers; the OCC's pulse gate sits at the clock port and its multiplexer 90 um
+  away at the tree's root, so that one ICGx4 drives the wire between them (157 ps at the multiplexer at SS in
+  r20); not yet changed;
+- without a check of their own: the cell count (96,170 routed against the planned 50,000) and the trunks'
   non-default rule (DR-10), which the global router still cannot keep;
 - the global route's figures differ between r17 and r18, which ran the same flow and RTL at the same thread
   counts (overflow 1,879 and 1,056); the cause was not traced.
 
-Timing, power, IR and own-check figures are from r19's clean route (the sign-off command's own extraction),
-flow of commit 649135b, with r20's (flow of b90bab0, HEAD's) beside them where the table names them;
-clocks-item and idle-power figures are from r18's (flow of d8b6951). The
+Timing, power, IR, constraint and own-check figures are from r21's clean route (the sign-off command's own
+extraction), flow of commit c3525ff; HEAD's flow (c9a1bac) differs from it only in the ECO's route, which keeps
+the clock nets' wires. Clocks-item figures are from r18's (flow of d8b6951). The
 `signoff` command is used as installed; no item is pending against the tool itself.
 
 ## Running
