@@ -143,6 +143,11 @@ puts [format "eco: after the ties and repair_design, slow setup %.1f ps, %d endp
 # 40 ps, the delay cell's cost at the slow corner. r20 used 25 ps and sign-off found -9.1 ps at FF on
 # entry_data[1494] from fab_tx_data[470], whose hold slack at SS was 35.7 ps: on these fabric inputs hold at FF
 # lies about 45 ps below hold at SS (runs/r20-eco-slew-hold.rst).
+# The loads that stay on the net that a new buffer splits are checked too: repair_design moves a register's
+# logic loads behind a buffer and leaves its scan link on the register's output, which then drives almost no
+# load. In r22 u_rx_unpack.parsed_slot[10] so kept only tail[32]/SI and the buffer load_slew16244, and that link
+# missed hold by 17 ps at SS and 16 ps at FF; r21's scan-link misses (parsed_slot[46] to tail[70]/SI,
+# parsed_slot[19] to tail[14]/SI) came from the same split (runs/r22-make-signoff.rst).
 set slew_hold 0
 set slew_hold_kept 0
 unset_dont_use HB2xp67_ASAP7_75t_R
@@ -150,9 +155,10 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] || ![string match BUF* [[$inst getMaster] getName]]} continue
   foreach iterm [$inst getITerms] {
-    if {[$iterm getIoType] ne "OUTPUT" || [$iterm getNet] eq "NULL"} continue
+    if {[$iterm getIoType] ni {OUTPUT INPUT} || [$iterm getNet] eq "NULL"} continue
+    if {[$iterm getSigType] in {POWER GROUND}} continue
     foreach load [[$iterm getNet] getITerms] {
-      if {[$load getIoType] ne "INPUT"} continue
+      if {[$load getIoType] ne "INPUT" || [$load getInst] eq $inst} continue
       set master [[[$load getInst] getMaster] getName]
       if {![regexp {^(SDF|DFF|fake)} $master]} continue
       set pin_name "[[$load getInst] getName]/[[$load getMTerm] getName]"
