@@ -124,9 +124,15 @@ extraction of r21's final layout and the ECO's own extraction (flow/eco_extract.
 net for net (same total capacitance and resistance on all 97,426 nets), so the gap is not the extraction. The
 path of tail[70]/SI has no cell between the two registers (33 ps at FF) and depends on the skew between a gated
 and an ungated leaf of lclk: the launch clock arrives at 349 ps and the capture clock at 405 ps at FF. Since r18
-the ECO's route took the wires off every net, the clock trees too, and routed them anew; their new wires move
-these arrivals, and no stage after the ECO times hold again. Commit c9a1bac keeps the clock nets' wires in the
-ECO's route (run r22).
+the ECO's route took the wires off every net, the clock trees too, and routed them anew; their new wires were
+taken to move these arrivals, and commit c9a1bac keeps the clock nets' wires in the ECO's route (run r22).
+
+Correction (from run r22, runs/r22-make-signoff.rst): the clock wires are not the cause. In r21's final netlist
+each of these scan links starts on a register whose QN net the ECO's repair_design split: a new buffer took the
+register's logic loads (parsed_slot[46] with wire16998, parsed_slot[19] with wire17052, entry_data[552] with
+load_slew17243), and the SI pin was left alone on a lightly loaded QN, faster than the ECO's probes had timed it.
+The hold check after the slew repair looked only at the inputs that a new buffer drives. Commit ef6e352 extends
+it to the inputs left on the split net.
 
 Setup: -197.6 ps at SS on the same packer paths (plan_kind into beat_data), in the range of r18 to r20 (-170.1 to
 -230.7 ps); the sum of misses is 49.55 ns against 51.8 ns. Routing the worst 3% of nets first in the ECO's global

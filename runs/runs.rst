@@ -252,5 +252,17 @@ overflow and DRC come from stages that these runs did not reach yet.
      - 96,170 routed
      - utilization 54.1%, SLVT 16.5%
      - r21-eco-hold-list.rst
+   * - r22
+     - 0a307fe, rebuilt from synthesis in a clean clone by make signoff (flow of c9a1bac)
+     - synthesis to GDS, sign-off with every item; stopped with the machine before IR, the constraint checks,
+       clocks and the own scripts
+     - -241.8 SS extracted (1,824 endpoints); TT -56.5 (1); FF pass; two outputs -24.6
+     - -41.83 SS extracted
+     - -17.0 SS (1 endpoint), misses at TT (4), -15.9 FF (12); shift alike; a scan link split by the slew repair
+     - 1,899 after global route, 2,424 and 2,477 after the repair stages (703 in the ECO's global route)
+     - 41,908 to 245 in the ECO's four passes, 0 after the route repair; sign-off: routing, lvs and drc pass
+     - not read
+     - not measured
+     - r22-make-signoff.rst
 
 Other records: r03-ci-rehearsal.rst (the CI run from a clean clone, and each own check failing on a bad input).

@@ -96,8 +96,16 @@ only at FF, by 4.5 ps on 9 endpoints (3.9 ps on 8 in shift mode); the clock and 
 leave the slew list, but 153 pins on the packer's logic nets remain over it; setup misses by 197.6 ps at SS on
 2,078 endpoints and by 12.2 ps at TT on one, in the range of r18 to r20, and two fabric outputs by 4.4 ps; routing,
 LVS, DRC, equivalence, structure, placement, macros, grid, power, IR and the constraint checks pass. The
-remaining hold misses at FF are paths whose clock arrivals moved when the ECO's route gave the clock trees new
-wires; since commit c9a1bac the ECO's route keeps them. The table gives r21's figures, with earlier runs' beside
+remaining hold misses at FF are scan links and register-file inputs whose launching register's output net the
+ECO's slew repair split, leaving them alone on the lightly loaded part (first put down to the clock trees' new
+wires; corrected by r22).
+
+r22 (`make signoff` from a clean clone, flow of commit c9a1bac; runs/r22-make-signoff.rst) rebuilt the level from
+synthesis: the same netlist and slack as r18 through the clock tree, a different global route from there on. Its
+sign-off ended the function group, LVS, DRC, routing, placement, macros, grid and power with a pass; setup missed
+by 241.8 ps at SS (1,824 endpoints, 41.83 ns) and hold by 17.0 ps at SS and 15.9 ps at FF, on a scan link that
+the slew repair had split off, which commit ef6e352 now checks. The machine stopped before IR, the constraint
+checks, clocks and the own scripts, so r22 has no verdict. The table gives r21's figures, with earlier runs' beside
 them.
 
 ## Targets
@@ -170,10 +178,11 @@ Open (each sign-off and own-check miss has its row in signoff/pending):
   stages route the repaired design globally in full (their incremental route stops with GRT-0228 at the lower
   layers' real capacity), and that route gives the packer's critical nets no preference in the squares that
   still overflow (1,056 in r18's global route);
-- hold at FF: -4.5 ps on 9 endpoints in func and capture and -3.9 ps on 8 in shift (r21; r20: -9.1 ps), on scan
-  links and register-file inputs that the ECO's probes timed with 10 ps or more before its route gave the clock
-  trees new wires, and on one fabric input whose delay cell the ECO left out for setup; the ECO's route keeps
-  the clock wires since commit c9a1bac, which no layout has yet been signed off with;
+- hold at FF: -4.5 ps on 9 endpoints in func and capture and -3.9 ps on 8 in shift (r21; r20: -9.1 ps; r22, a
+  different route: -17.0 ps at SS, -15.9 ps at FF), on scan links and register-file inputs whose launching
+  register's output net the ECO's slew repair split, and on one fabric input whose delay cell the ECO left out
+  for setup; the ECO's hold check covers split nets since commit ef6e352, which no layout has yet been signed off
+  with;
 - slew on 153 pins at SS (r21), on the packer's logic nets whose wire the ECO's full reroute lengthened after
   repair_design had timed the first route (one select net from 48 to 73 fF, 0.66 ns at its far loads);
 - the flow's repair stages on global routes still time lclk into aclk with both corners in one session, where
