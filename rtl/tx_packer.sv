@@ -76,9 +76,11 @@ module tx_packer
   logic                                 plan_valid;
   logic [1:0]                           plan_beat;
   logic                                 plan_control;
-  logic [POSITIONS-1:0][1:0]            plan_kind;
-  logic [POSITIONS-1:0][WINDOW-1:0]     plan_entry;
-  logic [POSITIONS-1:0][1:0]            plan_quarter;
+  // The slot multiplexer's selects are decoded ahead of the register, so that its outputs drive the
+  // multiplexer with no decode between them (the plan-to-beat path set the block's worst setup slack).
+  logic [POSITIONS-1:0][WINDOW-1:0]      plan_header_select;  // [s][i]: position s takes entry i's header
+  logic [POSITIONS-1:0][WINDOW-1:0][3:0] plan_data_select;    // [s][i][q]: position s takes entry i's quarter q
+  logic [POSITIONS-1:0]                  plan_link_control;   // position s holds the link-control slot
   logic [WINDOW-1:0]                    plan_release;
 
   // BEAT REGISTER
@@ -434,23 +436,40 @@ module tx_packer
     end
   end
 
+  // SELECT DECODE
+  logic [POSITIONS-1:0][WINDOW-1:0]      slot_header_select;
+  logic [POSITIONS-1:0][WINDOW-1:0][3:0] slot_data_select;
+  logic [POSITIONS-1:0]                  slot_link_control;
+
+  always_comb begin
+    for (int s = 0; s < POSITIONS; s++) begin
+      slot_link_control[s] = slot_kind[s] == SLOT_LINK_CONTROL;
+      for (int i = 0; i < WINDOW; i++) begin
+        slot_header_select[s][i] = slot_kind[s] == SLOT_MESSAGE && slot_entry[s][i];
+        for (int q = 0; q < 4; q++) begin
+          slot_data_select[s][i][q] = slot_kind[s] == SLOT_DATA && slot_entry[s][i] && slot_quarter[s] == 2'(q);
+        end
+      end
+    end
+  end
+
   // PLAN REGISTER
   always_ff @(posedge clock) begin
     if (reset) begin
       plan_valid <= 1'b0;
       plan_beat <= 2'd0;
       plan_control <= 1'b0;
-      plan_kind <= '0;
-      plan_entry <= '0;
-      plan_quarter <= '0;
+      plan_header_select <= '0;
+      plan_data_select <= '0;
+      plan_link_control <= '0;
       plan_release <= '0;
     end else if (plan_load) begin
       plan_valid <= beat_planned;
       plan_beat <= beat;
       plan_control <= control;
-      plan_kind <= slot_kind;
-      plan_entry <= slot_entry;
-      plan_quarter <= slot_quarter;
+      plan_header_select <= slot_header_select;
+      plan_data_select <= slot_data_select;
+      plan_link_control <= slot_link_control;
       plan_release <= slot_release;
     end
   end
@@ -537,16 +556,16 @@ module tx_packer
       slot_value[s] = '0;
       for (int i = 0; i < WINDOW; i++) begin
         chunk = entry_data[i];
-        if (plan_kind[s] == SLOT_MESSAGE && plan_entry[s][i]) begin
+        if (plan_header_select[s][i]) begin
           slot_value[s] |= header_word[i];
         end
         for (int q = 0; q < 4; q++) begin
-          if (plan_kind[s] == SLOT_DATA && plan_entry[s][i] && plan_quarter[s] == 2'(q)) begin
+          if (plan_data_select[s][i][q]) begin
             slot_value[s] |= chunk[q];
           end
         end
       end
-      if (plan_kind[s] == SLOT_LINK_CONTROL) begin
+      if (plan_link_control[s]) begin
         slot_value[s][1:0] = SLOT_LINK_CONTROL;
       end
     end
