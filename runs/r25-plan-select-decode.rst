@@ -14,8 +14,8 @@ ideal clocks, func mode, read by an own report on 6_place.odb), the worst beat_d
    plan_kind[7]/QN (SDFHx1)          57.7 ps
    rebuffer, INVx2, OR3x2            99.8 ps   kind and quarter decode, one per entry and quarter
    BUFx2, BUFx3, BUFx3              221.4 ps   the decoded select to its 128 AND-OR loads
-   OAI22x1, OR3x1, 3 wire buffers,  ... 
-   OR4x1, OR4x1, 3 wire buffers     495.0 ps   the OR over 30 sources and the wire to beat_data
+   OAI22x1, OR3x1, 3 wire buffers   242.1 ps   the AND-OR over 30 sources, first levels
+   OR4x1, OR4x1, 3 wire buffers     252.8 ps   its last levels and the wire to beat_data
    arrival 873.9 ps, required 835.0 ps: slack -38.9 ps; design: worst -38.9 ps, TNS -1.357 ns
 
 The plan register held each position's kind, entry and quarter, and the multiplexer decoded them
