@@ -2,11 +2,13 @@
 create_clock -name lclk -period 888.9 [get_ports lclk]
 create_clock -name rclk -period 888.9 [get_ports rclk]
 
-# The aclk gate opens on every other lclk cycle, so aclk rises with lclk edge 1 and then edge 5.
+# The aclk gate opens on every other lclk cycle, so aclk rises with lclk edge 1 and then edge 5. The tree
+# builder may clone the gate (clone_1_u_clock_reset.u_aclk_gate.u_gate_cell in run r25): aclk is defined on every
+# copy, and aclk_out takes the original's output as its source, which needs a single pin.
 create_generated_clock -name aclk -source [get_ports lclk] -master_clock lclk -edges {1 2 5} \
   [get_pins *u_aclk_gate*/GCLK]
-create_generated_clock -name aclk_out -source [get_pins *u_aclk_gate*/GCLK] -master_clock aclk -divide_by 1 \
-  [get_ports aclk_out]
+create_generated_clock -name aclk_out -source [get_pins u_clock_reset*u_aclk_gate*/GCLK] -master_clock aclk \
+  -divide_by 1 [get_ports aclk_out]
 
 set_clock_uncertainty -setup 30 [get_clocks {lclk rclk}]
 set_clock_uncertainty -setup 55 [get_clocks aclk]
