@@ -35,6 +35,14 @@ foreach lib [concat $cell_libs $macro_libs] {
 read_slang -D SYNTHESIS --ignore-assertions --top fpk {*}$::env(FLOW_RTL)
 hierarchy -check -top fpk
 
+# REGISTER COPIES
+# Registers named *_copy hold the same value on purpose, each near its own share of the loads (the packer's
+# slot-multiplexer selects). Keep stops opt_merge from folding them into one.
+yosys proc
+yosys flatten
+yosys setattr -set keep 1 w:*_copy %ci1 t:\$dff %i
+log "register copies kept: [tee -q -s result.string select -count w:*_copy %ci1 t:\$dff %i]"
+
 # COARSE SYNTHESIS
 synth -flatten -top fpk -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 chformal -remove

@@ -77,10 +77,14 @@ module tx_packer
   logic [1:0]                           plan_beat;
   logic                                 plan_control;
   // The slot multiplexer's selects are decoded ahead of the register, so that its outputs drive the
-  // multiplexer with no decode between them (the plan-to-beat path set the block's worst setup slack).
-  logic [POSITIONS-1:0][WINDOW-1:0]      plan_header_select;  // [s][i]: position s takes entry i's header
-  logic [POSITIONS-1:0][WINDOW-1:0][3:0] plan_data_select;    // [s][i][q]: position s takes entry i's quarter q
-  logic [POSITIONS-1:0]                  plan_link_control;   // position s holds the link-control slot
+  // multiplexer with no decode between them (the plan-to-beat path set the block's worst setup slack). Each
+  // select is held in one copy per 32-bit group of a slot, so that a copy drives a quarter of the loads;
+  // synthesis keeps the copies apart (the keep set on registers named *_copy in flow/synth.tcl).
+  localparam int COPIES = 4;
+  localparam int COPY_BITS = SLOT_BITS / COPIES;
+  logic [COPIES-1:0][POSITIONS-1:0][WINDOW-1:0]      plan_header_copy;  // [c][s][i]: position s takes entry i's header
+  logic [COPIES-1:0][POSITIONS-1:0][WINDOW-1:0][3:0] plan_data_copy;    // [c][s][i][q]: entry i's quarter q
+  logic [POSITIONS-1:0]                              plan_link_control; // position s holds the link-control slot
   logic [WINDOW-1:0]                    plan_release;
 
   // BEAT REGISTER
@@ -459,16 +463,16 @@ module tx_packer
       plan_valid <= 1'b0;
       plan_beat <= 2'd0;
       plan_control <= 1'b0;
-      plan_header_select <= '0;
-      plan_data_select <= '0;
+      plan_header_copy <= '0;
+      plan_data_copy <= '0;
       plan_link_control <= '0;
       plan_release <= '0;
     end else if (plan_load) begin
       plan_valid <= beat_planned;
       plan_beat <= beat;
       plan_control <= control;
-      plan_header_select <= slot_header_select;
-      plan_data_select <= slot_data_select;
+      plan_header_copy <= {COPIES{slot_header_select}};
+      plan_data_copy <= {COPIES{slot_data_select}};
       plan_link_control <= slot_link_control;
       plan_release <= slot_release;
     end
@@ -548,27 +552,33 @@ module tx_packer
   end
 
   // SLOT DATA MUX
+  // One multiplexer per 32-bit group of a slot, each on its own copy of the selects.
   logic [POSITIONS-1:0][SLOT_BITS-1:0] slot_value;
+  logic [POSITIONS-1:0][COPIES-1:0][COPY_BITS-1:0] slot_part;
 
   for (genvar s = 0; s < POSITIONS; s++) begin : g_position
-    always_comb begin
-      logic [3:0][SLOT_BITS-1:0] chunk;
-      slot_value[s] = '0;
-      for (int i = 0; i < WINDOW; i++) begin
-        chunk = entry_data[i];
-        if (plan_header_select[s][i]) begin
-          slot_value[s] |= header_word[i];
-        end
-        for (int q = 0; q < 4; q++) begin
-          if (plan_data_select[s][i][q]) begin
-            slot_value[s] |= chunk[q];
+    for (genvar c = 0; c < COPIES; c++) begin : g_copy
+      always_comb begin
+        logic [3:0][SLOT_BITS-1:0] chunk;
+        slot_part[s][c] = '0;
+        for (int i = 0; i < WINDOW; i++) begin
+          chunk = entry_data[i];
+          if (plan_header_copy[c][s][i]) begin
+            slot_part[s][c] |= header_word[i][COPY_BITS*c +: COPY_BITS];
+          end
+          for (int q = 0; q < 4; q++) begin
+            if (plan_data_copy[c][s][i][q]) begin
+              slot_part[s][c] |= chunk[q][COPY_BITS*c +: COPY_BITS];
+            end
           end
         end
-      end
-      if (plan_link_control[s]) begin
-        slot_value[s][1:0] = SLOT_LINK_CONTROL;
+        if (c == 0 && plan_link_control[s]) begin
+          slot_part[s][c][1:0] = SLOT_LINK_CONTROL;
+        end
       end
     end
+
+    assign slot_value[s] = slot_part[s];
   end
 
   // BEAT LANES

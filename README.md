@@ -11,9 +11,10 @@ holds configuration and error counters. The block is flat in ASAP7 with ten SRAM
 ![Routed layout, run r21 (M2 to M7, no router violation)](runs/r21-routed.png)
 
 The design is not signed off. The RTL is frozen at commit 17dd748; two changes since, each with its reason, are commit
-0a307fe (the receive input register loads zeros while the PHY's valid is low, for idle power) and the commit that
-decodes the packer's slot-multiplexer selects ahead of the plan register (setup at SS missed on the plan-to-beat
-paths in every routed run from r13 to r22; runs/r25-plan-select-decode.rst). The flow runs from
+0a307fe (the receive input register loads zeros while the PHY's valid is low, for idle power) and the two commits that
+decode the packer's slot-multiplexer selects ahead of the plan register and hold each select in four copies,
+one per 32-bit group of a slot (setup at SS missed on the plan-to-beat paths in every routed run from r13 to
+r22; runs/r25-plan-select-decode.rst, runs/r26-select-copies.rst). The flow runs from
 RTL through scan, the clock tree, global routing, repair stages on the global routes in functional and shift mode,
 a detailed route of four passes, a timing ECO on the routed database (`make eco`, since r14), a route repair
 (`make fix`, since r16), fill and GDS. The
