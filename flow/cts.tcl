@@ -64,8 +64,23 @@ puts "clock pins taken off: [expr {[llength $detached] / 2}]"
 set buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 # The builder takes every clock gate for a macro and balances it against the registers with delay buffers
 # (113 of them, 30 ahead of the aclk gate). Without them the lclk skew at SS rose from 125 to 439 ps, so they stay.
+# The builder also clones a clock gate whose sinks lie in clusters far apart, and leaves the clone's tree
+# unbalanced against the original's: r25 cloned the aclk gate (clone_1_u_clock_reset.u_aclk_gate.u_gate_cell,
+# 59 of its 187 sinks), and hold in aclk read -252.5 ps at SS after the tree's repair (r24, same flow, no clone:
+# -99.9 ps). A fixed gate is not cloned, so the aclk gate is FIRM while the tree is built.
+set aclk_gate [$block findInst u_clock_reset.u_aclk_gate.u_gate_cell]
+if {$aclk_gate eq "NULL"} {
+  error "aclk gate u_clock_reset.u_aclk_gate.u_gate_cell not found"
+}
+$aclk_gate setPlacementStatus FIRM
 clock_tree_synthesis -buf_list $buffers -root_buf BUFx16f_ASAP7_75t_L \
   -sink_clustering_enable -apply_ndr none -repair_clock_nets
+$aclk_gate setPlacementStatus PLACED
+set clones [llength [lsearch -all [lmap inst [$block getInsts] {string match clone_*u_aclk_gate* [$inst getName]}] 1]]
+puts "aclk gate clones: $clones"
+if {$clones} {
+  error "the tree builder cloned the aclk gate"
+}
 
 # Register leaves of one tree: the nets below its root through the tree's buffers and inverters that
 # reach a register clock pin.
