@@ -48,3 +48,27 @@ from r24's 12, so the two placements are not copies of one another):
 The select nets now start on a register; their buffer trees (five buffers, 482 ps from the register to the
 OAI22 on the worst path) are the largest part of what is left. The function checks pass on the changed RTL
 (`make function`: lock, design, bench 16 of 16, coverage, mutants).
+
+Rebuild
+-------
+
+`make signoff FLOW_THREADS=12 ROUTE_THREADS=14` from a clean clone at commit 4b3f2db gave the same placement as
+the trial (the same repair figures to the last digit), so placement does not depend on the thread count. Its
+tree stage then stopped on the functional SDC: `[ERROR STA-0128] master_pin must be a single port or pin` at
+the aclk_out definition, whose -source wildcard (`*u_aclk_gate*/GCLK`) now named two pins, the aclk gate and a
+clone of it that the tree builder had made (clone_1_u_clock_reset.u_aclk_gate.u_gate_cell, driving 59 of the
+gate's 187 sinks). Commit b2a8e3a names the original gate as aclk_out's source and keeps aclk on every copy;
+the rebuild went on from there and reached the global route. After the tree's repair, in the same flow
+(slow and fast corners in one session):
+
+.. code-block:: text
+
+                                        r24 (RTL 0a307fe)        r25
+   setup, end of the tree's repair      -80.3 ps (127 endpoints) -184.3 ps (69), u_csr_axi.s_axi_rdata[1]
+   hold, end of the tree's repair       -99.9 ps                 -252.5 ps, u_csr_axi.counter[113]
+
+The worst paths in both directions are now in aclk, between the registers of the clone's tree and the
+original's: the tree builder does not balance a clone against the gate it came from. Commit 6ee81af holds the
+aclk gate FIRM while the tree is built (the builder does not clone a fixed gate) and stops the stage if a clone
+appears. The rebuild was stopped in the global route, since the next change (r26) was ready; r25 has no routed
+figures.
