@@ -6,7 +6,7 @@ Reason
 
 Every routed run from r13 to r22 missed setup at SS on the packer's plan registers into beat_data
 (u_tx_packer.plan_kind[2] to beat_data[158]: -199.2, -170.1, -230.7, -197.6 and -241.8 ps in r18 to r22). At
-placement, on commit 2566434's rebuild (r24, `make signoff` at 12 threads; parasitics estimated from placement,
+placement, on commit ef6e352's rebuild (r24, `make signoff` at 12 threads; parasitics estimated from placement,
 ideal clocks, func mode, read by an own report on 6_place.odb), the worst beat_data path runs:
 
 .. code-block:: text
@@ -27,7 +27,7 @@ same placement.
 Placement trial
 ---------------
 
-The same flow (commit 2566434) with the changed RTL, `make place FLOW_THREADS=4` (the thread count differs
+The same flow (commit ef6e352; 2566434 changed only records) with the changed RTL, `make place FLOW_THREADS=4` (the thread count differs
 from r24's 12, so the two placements are not copies of one another):
 
 .. code-block:: text

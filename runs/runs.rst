@@ -264,5 +264,27 @@ overflow and DRC come from stages that these runs did not reach yet.
      - not read
      - not measured
      - r22-make-signoff.rst
+   * - r24
+     - 0a307fe, rebuilt from synthesis by make signoff in a clean clone (flow of ef6e352)
+     - detailed route; stopped there, superseded by r26
+     - -38.9 at placement (beat_data); -80.3 after the tree's repair; -45.2 after the repair on the global route
+     - -1.36 at placement
+     - -99.9 SS after the tree's repair (two corners in one session)
+     - not read
+     - not reached
+     - 92,255 placed
+     - placed 50.4%, projected routed 57.3%
+     - r25-plan-select-decode.rst
+   * - r25
+     - slot-multiplexer selects decoded ahead of the plan register (4b3f2db; SDC of b2a8e3a)
+     - global route; stopped there, superseded by r26
+     - -5.45 at placement (beat_data +10.4); -184.3 after the tree's repair (aclk, the gate's clone)
+     - -0.005 at placement
+     - -252.5 SS after the tree's repair (aclk between the clone's tree and the gate's)
+     - not read
+     - not reached
+     - 93,385 placed
+     - placed 51.5%, projected routed 58.6%
+     - r25-plan-select-decode.rst
 
 Other records: r03-ci-rehearsal.rst (the CI run from a clean clone, and each own check failing on a bad input).
