@@ -37,3 +37,39 @@ The worst path now ends on the copies' inputs: the planner's logic (entry_has_da
 then three buffers of wire (173 ps) that take the decoded select to the four copies, which sit apart, each by
 its own loads. The function checks pass on the changed RTL (`make function`: lock, design, bench 16 of 16,
 coverage, mutants).
+
+Rebuild
+-------
+
+`make signoff FLOW_THREADS=12 ROUTE_THREADS=14` in a clean clone at commit 6ee81af (the RTL and synthesis
+script of dd65e2b, and the aclk gate held FIRM in the tree stage), synthesis to GDS in 1 h 27 min (04:04 to
+05:31). The placement repeats the trial's figures. The tree builder made no clone of the aclk gate (the tree
+stage's own count: 0).
+
+.. code-block:: text
+
+                                        r26                       r22 (RTL 0a307fe, same thread counts)
+   after the tree's repair, SS          setup -61.8 ps (28),      setup -77.7 ps, hold +8.6 ps
+                                        hold -154.4 ps (aclk, two corners in one session)
+   global-route overflow                424                       1,899
+   after the repair stage               486; setup -34.3 ps       2,424
+                                        (232 endpoints,
+                                        u_link_ctl.idle_count[8])
+   after the shift-mode stage           432                       2,477
+   first detailed route, 4 passes       25,550, 3,580, 2,372, 60  ..., 438
+   ECO probes: hold endpoints listed    439 below 10 ps           147
+   ECO: hold cells removed, added       13, 439                   143, 145
+   ECO: ties, repair_design             540 ties; 358 slew, 481   970 slew, 15 cap.; 1,335
+                                        buffers in 357 nets       buffers in 963 nets
+   ECO: setup at SS, its own parasitics before -148.5 ps (396),   after swaps -150.5 ps
+                                        after repair_design
+                                        -103.4 ps (342), after
+                                        threshold swaps -30.6 ps
+                                        (25)
+   ECO: delay cells below new buffers   11                        39
+   ECO route, 4 passes                  26,376, 2,309, 1,154, 55  41,908, 4,360, 2,645, 245
+   route repair                         three attempts (DRT-1231  one attempt: 243 to 0
+                                        twice, on net4145 and
+                                        net4076): 0
+   routed utilization, SLVT share       52.4%; 14.6% of 93,755    not measured
+                                        cells
