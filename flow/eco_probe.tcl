@@ -67,6 +67,27 @@ foreach path [sta::find_timing_paths -path_delay min -slack_max 10 -group_path_c
   puts $out [join [list endpoint:[get_full_name $pin] - - [expr {[$path slack] * 1e12}] - - - - - -] \t]
   incr ends
 }
+
+# Macro data inputs below 40 ps, marked "macro" (eco_select.py lists them below its MACRO_HOLD_LIST_PS). The
+# register files' hold time comes from a typical-only view, and r26's sign-off found ten of their data inputs
+# up to 17.6 ps below hold at FF, none of which the probes had read below 10 ps.
+set macro_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_pins {*}[get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"]
+  }
+}
+if {![llength $macro_pins]} {
+  error "eco_probe: no macro input pin found"
+}
+set macro_ends 0
+foreach path [sta::find_timing_paths -path_delay min -to $macro_pins -slack_max 40 -group_path_count 10000 \
+    -endpoint_path_count 1] {
+  set pin [[$path vertex] pin]
+  puts $out [join [list endpoint:[get_full_name $pin] macro - [expr {[$path slack] * 1e12}] - - - - - -] \t]
+  incr macro_ends
+}
 close $out
 file rename -force $::env(ECO_OUT).new $::env(ECO_OUT)
-puts "eco_probe: $count buffers, $ends hold endpoints below 10 ps, corner $::env(ECO_CORNER), mode $mode"
+puts "eco_probe: $count buffers, $ends hold endpoints below 10 ps, $macro_ends macro inputs below 40 ps\
+  ([llength $macro_pins] timed), corner $::env(ECO_CORNER), mode $mode"

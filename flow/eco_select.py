@@ -22,6 +22,10 @@ listed in OUT_HOLD with their worst slack; eco.tcl puts a delay cell in front of
 0 ps were listed, and the ECO's full reroute moved fast-corner hold by up to 10 ps: r20's sign-off found -9.1 ps at
 FF on an entry register whose probe had read +0.3 ps, and -8.5 ps on a scan link that the probes had not listed.
 
+Register and macro inputs differ there: rows marked "macro" in their second field (macro data inputs, which
+eco_probe.tcl writes below 40 ps) are listed below MACRO_HOLD_LIST_PS. r26's sign-off found ten register-file
+data inputs up to 17.6 ps below hold at FF that the probes had read at 10 ps or more.
+
 usage: eco_select.py TABLE_DIR OUT_LIST OUT_HOLD OUT_REPORT
 """
 import math
@@ -32,6 +36,8 @@ SETUP_LIMIT_PS = 10.0
 HOLD_MARGIN_PS = 15.0
 # Endpoints below this hold slack at some corner and mode get a delay cell (eco_probe.tcl writes those below 10 ps).
 HOLD_LIST_PS = 10.0
+# Macro data inputs (rows marked "macro") below this get one (eco_probe.tcl writes those below 40 ps).
+MACRO_HOLD_LIST_PS = 30.0
 # 320 ps, the SDC's limit, less repair_design's 10% margin in eco.tcl.
 SLEW_LIMIT_PS = 288.0
 CORNERS = ("slow", "typical", "fast")
@@ -50,7 +56,7 @@ def number(text, where):
     return value
 
 
-def load(path, ends):
+def load(path, ends, macro_pins):
     rows = {}
     try:
         handle = open(path)
@@ -68,7 +74,11 @@ def load(path, ends):
                 slack = number(fields[3], path)
                 if slack is None:
                     sys.exit(f"eco_select: {path}:{number_}: endpoint without slack")
+                if fields[1] not in ("-", "macro"):
+                    sys.exit(f"eco_select: {path}:{number_}: endpoint marked {fields[1]!r}")
                 ends[pin] = min(ends.get(pin, math.inf), slack)
+                if fields[1] == "macro":
+                    macro_pins.add(pin)
                 continue
             rows[fields[0]] = fields
     if not rows:
@@ -81,7 +91,8 @@ def main():
         sys.exit(__doc__)
     folder, out_list, out_hold, out_report = sys.argv[1:]
     ends = {}
-    tables = {(c, m): load(f"{folder}/{c}_{m}.tsv", ends) for c in CORNERS for m in MODES}
+    macro_pins = set()
+    tables = {(c, m): load(f"{folder}/{c}_{m}.tsv", ends, macro_pins) for c in CORNERS for m in MODES}
     base = tables[("slow", "func")]
     hold_cells = sorted(name for name, row in base.items() if row[2] != "-")
     for key, table in tables.items():
@@ -173,7 +184,8 @@ def main():
     with open(out_list, "w") as handle:
         for name in sorted(removed):
             handle.write(name + "\n")
-    misses = {pin: slack for pin, slack in ends.items() if slack < HOLD_LIST_PS}
+    misses = {pin: slack for pin, slack in ends.items()
+              if slack < (MACRO_HOLD_LIST_PS if pin in macro_pins else HOLD_LIST_PS)}
     with open(out_hold, "w") as handle:
         for pin, slack in sorted(misses.items()):
             handle.write(f"{pin}\t{slack:.1f}\n")
@@ -188,7 +200,8 @@ def main():
             handle.write(f"removed {master} {count}\n")
         total = sum(delay[(n, 'slow')] for n in removed)
         handle.write(f"removed delay at slow corner {total:.0f} ps in all\n")
-        handle.write(f"hold endpoints below {HOLD_LIST_PS:g} ps at some corner and mode {len(misses)}\n")
+        handle.write(f"hold endpoints below {HOLD_LIST_PS:g} ps (macro inputs {MACRO_HOLD_LIST_PS:g} ps) at some corner"
+                     f" and mode {len(misses)}\n")
         for pin, slack in sorted(misses.items()):
             handle.write(f"  {pin} {slack:.1f} ps\n")
     print(open(out_report).read(), end="")

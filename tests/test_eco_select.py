@@ -21,8 +21,9 @@ def write_tables(folder, rows_by_corner, ends=()):
         for mode in MODES:
             lines = ["# inst\tmaster\tsetup\thold\ta\tb\tc\td\tdriver\tslew"]
             lines += rows_by_corner[corner]
-            for pin, slack in ends:
-                lines.append("\t".join([f"endpoint:{pin}", "-", "-", str(slack), "-", "-", "-", "-", "-", "-"]))
+            for end in ends:
+                pin, slack, mark = end if len(end) == 3 else (*end, "-")
+                lines.append("\t".join([f"endpoint:{pin}", mark, "-", str(slack), "-", "-", "-", "-", "-", "-"]))
             (folder / f"{corner}_{mode}.tsv").write_text("\n".join(lines) + "\n")
 
 
@@ -92,6 +93,23 @@ def test_hold_endpoints_below_the_listing_margin_are_listed(tmp_path):
     result, _, hold = run(tmp_path)
     assert result.returncode == 0, result.stderr
     assert hold.read_text() == "u_a/SI\t-9.3\nu_b/D\t1.0\n"
+
+
+def test_macro_inputs_are_listed_below_their_own_margin(tmp_path):
+    # a macro data input (marked "macro") is listed below 30 ps, a register input only below 10 ps
+    ends = [("u_ram.u_macro/wdata_in[3]", 12.5, "macro"), ("u_ram.u_macro/wdata_in[4]", 30.0, "macro"),
+            ("u_d/D", 12.5)]
+    write_tables(tmp_path, chain(200, 200), ends=ends)
+    result, _, hold = run(tmp_path)
+    assert result.returncode == 0, result.stderr
+    assert hold.read_text() == "u_ram.u_macro/wdata_in[3]\t12.5\n"
+
+
+def test_fails_on_an_unknown_endpoint_mark(tmp_path):
+    write_tables(tmp_path, chain(200, 200), ends=[("u_d/D", 1.0, "port")])
+    result, _, _ = run(tmp_path)
+    assert result.returncode != 0
+    assert "marked" in result.stderr
 
 
 def test_fails_on_a_missing_table(tmp_path):
