@@ -286,5 +286,16 @@ overflow and DRC come from stages that these runs did not reach yet.
      - 93,385 placed
      - placed 51.5%, projected routed 58.6%
      - r25-plan-select-decode.rst
+   * - r26
+     - dd65e2b: selects decoded ahead of the plan register and held in four copies (flow of 6ee81af)
+     - synthesis to GDS by make signoff in a clean clone; every sign-off check and the own scripts
+     - -103.3 SS extracted (176 endpoints, the transmit CRC); TT, FF and shift pass; outputs pass
+     - -5.39 SS extracted
+     - pass at SS and TT; -17.6 FF (10 register-file inputs) in every mode
+     - 424 after global route, 486 and 432 after the repair stages (2 in the ECO's global route)
+     - 55 after the ECO's four passes, 0 after the route repair; sign-off: routing, lvs and drc pass
+     - 93,755 routed
+     - utilization 52.4%, SLVT 14.6%
+     - r26-select-copies.rst
 
 Other records: r03-ci-rehearsal.rst (the CI run from a clean clone, and each own check failing on a bad input).

@@ -8,18 +8,33 @@ holds configuration and error counters. The block is flat in ASAP7 with ten SRAM
 1.125 GHz at the SS corner (0.63 V, 100 C), with an on-chip clock controller on each fast clock and three modes
 (func, shift, capture).
 
-![Routed layout, run r21 (M2 to M7, no router violation)](runs/r21-routed.png)
+![Routed layout, run r26 (M2 to M7, no router violation)](runs/r26-routed.png)
 
-The design is not signed off. The RTL is frozen at commit 17dd748; two changes since, each with its reason, are commit
-0a307fe (the receive input register loads zeros while the PHY's valid is low, for idle power) and the two commits that
-decode the packer's slot-multiplexer selects ahead of the plan register and hold each select in four copies,
-one per 32-bit group of a slot (setup at SS missed on the plan-to-beat paths in every routed run from r13 to
-r22; runs/r25-plan-select-decode.rst, runs/r26-select-copies.rst). The flow runs from
+The design is not signed off. The RTL is frozen at commit 17dd748; three changes since, each with its reason in
+its commit: 0a307fe (the receive input register loads zeros while the PHY's valid is low, for idle power), 4b3f2db
+(the packer's slot-multiplexer selects are decoded ahead of the plan register) and dd65e2b (each select is held in
+four copies, one per 32-bit group of a slot); the last two because setup at SS missed on the plan-to-beat paths in
+every routed run from r13 to r22 (runs/r25-plan-select-decode.rst, runs/r26-select-copies.rst). The flow runs from
 RTL through scan, the clock tree, global routing, repair stages on the global routes in functional and shift mode,
 a detailed route of four passes, a timing ECO on the routed database (`make eco`, since r14), a route repair
-(`make fix`, since r16), fill and GDS. The
-last full sign-off, `make signoff SIGNOFF_FLAGS=--record`, ran on run r11's GDS (RTL 0a307fe, flow 4b944d7;
-runs/signoff.csv holds its figures): SIGNOFF FAIL, 21 checks passing. Routing, DRC, LVS, clocks and electrical
+(`make fix`, since r16), fill and GDS.
+
+The latest full run is r26: `make signoff` in a clean clone at commit 6ee81af, synthesis to GDS in 1 h 27 min,
+then `signoff run signoff/fpk.toml` with every check and the own scripts (runs/r26-select-copies.rst). Its verdict
+is SIGNOFF FAIL. Two of the four failing checks fail for bookkeeping: slack, because two pending rows (a fabric
+output's setup) had no miss under them any more, and record, because runs/signoff.csv still held r11's figures;
+the rows are removed and the file renewed since (see r26's record). What misses, each under its pending row: setup
+at SS by 103.3 ps on 176 endpoints (5.39 ns in all; r22: -241.8 ps on 1,824), 156 of them in the transmit CRC of
+tx_phy_out, with TT and FF passing; hold at FF by 17.6 ps on ten register-file data inputs, SS and TT passing;
+slew over 320 ps on 54 pins at SS, mostly scan-enable pins; clock slew at TT on 40 aclk register pins (151 ps
+against 60); and the insertion delay of every domain at SS. Everything else passes: the function group (design,
+bench, coverage, mutants, gatesim, size, equivalence, rtl, structure, crossings), LVS, DRC, routing, placement,
+macros, grid, power, IR (2.18%), corners, parasitics, the constraint checks and lclk's port skew (42.0 ps at SS
+against 44.4, r18: 56.5). The own scripts: utilization 52.4%, SLVT share 14.6%, lclk skew 76 ps at SS (r21: 180),
+scan shift through all 16 chains, the OCC and four-state simulations pass.
+
+Run r11's full sign-off, `make signoff SIGNOFF_FLAGS=--record`, ran on its GDS (RTL 0a307fe, flow 4b944d7;
+runs/signoff.csv held its figures until r26): SIGNOFF FAIL, 21 checks passing. Routing, DRC, LVS, clocks and electrical
 are open under their pending rows; ir and slack failed only because three pending rows (IR, shift removal, shift setup) no longer had a
 miss under them, and those rows are removed. What misses: the detailed route ends with 119,491 violations (so LVS
 shorts, DRC and a shorted reset net's slew), setup at SS on fabric inputs by 194.7 ps, hold at FF by 4.9 ps on five
@@ -108,12 +123,25 @@ synthesis: the same netlist and slack as r18 through the clock tree, a different
 sign-off ended the function group, LVS, DRC, routing, placement, macros, grid and power with a pass; setup missed
 by 241.8 ps at SS (1,824 endpoints, 41.83 ns) and hold by 17.0 ps at SS and 15.9 ps at FF, on a scan link that
 the slew repair had split off, which commit ef6e352 now checks. The machine stopped before IR, the constraint
-checks, clocks and the own scripts, so r22 has no verdict. The table gives r21's figures, with earlier runs' beside
+checks, clocks and the own scripts, so r22 has no verdict.
+
+r24 (`make signoff` at commit ef6e352 on a new machine) repeated r22's rebuild and was stopped in its first
+detailed route once the RTL changes below were ready; its placement showed the plan-to-beat path at -38.9 ps
+already there, 221 ps of it in the decoded selects' buffer trees. r25 (commit 4b3f2db) decodes the selects ahead
+of the plan register: at placement the beat_data paths pass (+10.4 ps), but its tree stage cloned the aclk gate,
+which split aclk into two unbalanced trees (hold -252.5 ps at SS after the tree), so commits b2a8e3a and 6ee81af
+make the SDC name the original gate and hold that gate FIRM while the tree is built
+(runs/r25-plan-select-decode.rst). r26 (commit 6ee81af) holds each select in four copies: at placement the
+beat_data paths have 254.7 ps to spare, the global route's overflow falls from 1,899 to 424, and the sign-off
+reads the figures above (runs/r26-select-copies.rst). The table gives r21's figures, with earlier runs' beside
 them.
 
 ## Targets
 
-Figures marked r11 come from run r11 (RTL of commit 0a307fe, flow of commit 4b944d7), SS corner unless stated;
+Figures marked r26 come from run r26 (RTL of commit dd65e2b, flow of commit 6ee81af, rebuilt from synthesis by
+`make signoff` in a clean clone, with every check of `signoff run signoff/fpk.toml` and the own scripts on its
+final layout), SS corner unless stated. The figures of earlier runs in brackets are for comparison: figures
+marked r11 come from run r11 (RTL of commit 0a307fe, flow of commit 4b944d7), SS corner unless stated;
 bench, coverage and mutant figures are from the same RTL. Figures marked r13 come from run r13 (same RTL, flow of
 commit 41d64cc), which ran only a partial sign-off (corners, parasitics, slack, clocks). Figures marked r14 come
 from run r14 (same RTL, r13's route and the ECO stage of commit 3a98419), with a partial sign-off (corners,
@@ -125,86 +153,84 @@ with sign-off in groups on its final layout (every block check but lock, the fun
 rtl, size, frozen and the project group). Figures marked r19 come from run r19 (the ECO and later stages of
 commit 649135b on r18's detailed route), with sign-off in the same groups but for clocks and the idle power run.
 Figures marked r21 come from run r21 (the ECO and later stages of commit c3525ff on r18's detailed route), with
-sign-off in the same groups as r18.
-Rows without a mark are unchanged from run r09.
+sign-off in the same groups as r18. Figures marked r22 come from run r22 (RTL 0a307fe, flow of commit c9a1bac,
+`make signoff` from a clean clone, stopped with the machine before IR, the constraint checks, clocks and the own
+scripts).
 
 | Target | Limit | Measured | Source | State |
 | --- | --- | --- | --- | --- |
-| Setup, extracted, all modes and corners | 0 ps | r21: func and capture -197.6 ps at SS (2,078 endpoints, 49.55 ns in all; the packer's plan registers into beat_data), -12.2 ps at TT (1), FF and shift mode pass; fabric outputs -4.4 ps at SS (2) (r20: -230.7 / -50.0 ps; r19: -170.1 ps, TT passes; r18: -199.2 / -12.0 ps) | `signoff` slack | open |
-| Hold, extracted | 0 ps | r21: SS and TT pass; FF -4.5 ps in func and capture (9 endpoints), -3.9 ps in shift (8), on scan links and register-file inputs whose clock arrivals the ECO's reroute of the clock trees moved, and one fabric input kept for setup (r20: -9.1 ps at FF; r19: -14.9 ps at FF and -5.0 ps at SS; r18: -34.6 ps) | `signoff` slack | open |
-| Recovery and removal | 0 ps | r19: pass in every mode and corner (r09: -115 ps in shift) | `signoff` slack | met |
-| Transmit throughput | 4.0 cycles per flit | r11: 4.000 | bench run workload | met |
-| Receive throughput | 4.0 cycles per flit | r11: 4.000 | bench run workload | met |
-| Header latency, fabric to PHY | 8 cycles | r11: 8 | bench run latency | met |
-| Receive latency, PHY to fabric | 13 cycles | r11: 10 | bench run latency | met |
-| Cells as placed | about 50,000 | r11: 92,406 with taps and port buffers (93,986 routed, fill and taps left out) | run r11 | open |
-| Utilization | 54% | r21: 54.1% routed (cells and macros over the core; r19: 54.0%, r16: 53.2%) | scripts/utilization.py | met |
-| Core aspect (height / width) | about 1.5 | r11: 1.500 (core 168.48 x 252.72 um) | scripts/utilization.py | met |
-| SLVT share | at most 28% of cells | r21: 16.5% of 96,170 cells (r19: 16.6%; r16: 18.3%) | scripts/slvt_share.py | met |
-| Skew within a domain | 80 ps | r21: lclk 180 / 155 / 144 ps at SS / TT / FF (r19: 170 / 146 / 136; r16: 143 / 124 / 117); rclk 51 / 46 / 44; aclk 69 / 58 / 53 | scripts/clock_report.tcl on extracted parasitics | open (lclk) |
-| Insertion delay | 350 ps lclk and rclk, 420 ps aclk | r21: lclk 715 / 556 / 469 ps at SS / TT / FF; rclk 401 / 301 / 247; aclk 695 / 529 / 439 (r19: lclk 705 / 547 / 461) | scripts/clock_report.tcl | open (SS; lclk and aclk at every corner) |
-| Global-route overflow | none | r18 to r21: 1,056 (749, 701 and 759 in the ECO's global route of r19 to r21); r16: 1,833 after 8 iterations at the lower layers' real capacity (M2 to M4 at 50, 55 and 70% of their tracks), 442 in one square of the packer's side (r13: 640 at 75% of every layer) | run r16 | open |
-| Detailed route | no violation | r21: 0 after the ECO's full reroute (656 after four passes) and the route repair stage; sign-off's routing check passes, no open net (r19, r18, r16: 0) | run r21, `signoff` routing | met |
-| LVS | no open or short | r21: pass (r19, r18, r16: pass; r15: 385 shorts) | `signoff` lvs | met |
-| DRC | no marker beyond a stock block's | r21, r19 and r18: pass on 94 of 468 windows (default seed); r16: pass with the default seed and seed 2 | `signoff` drc | met |
-| Slew and load, port buffers | Liberty's and the SDC's limits, a buffer at every port | r21: slew over 320 ps on 153 pins at SS (124 TT, 117 FF), worst 0.662 ns at the far loads of a packer select net whose final route is longer than the one that the ECO timed; the test-enable pins of r19 and r20 (up to 1.087 ns) pass; capacitance and port buffers pass (r19: 132 pins; r16: 2,977 pins) | `signoff` electrical | open |
-| Function and logic on the final netlist | pass | r11: design, bench, coverage, mutants, gatesim (22 items), size, equiv, rtl, structure, crossings pass; r21: equiv and structure pass after the ECO and route repair | `signoff` | met |
-| Idle standard-cell power | at most 15% of full load | r21: 14.2%: 12.22 mW idle against 86.00 mW at full load, TT (r18: 14.2%, 12.21 against 85.92 mW) | `signoff` power on the bench runs `idle` and `workload` | met |
-| Static IR drop | 3% per rail | r21: VDD 2.18% (15.2 mV), VSS 2.18% at 143.8 mW (r19: 2.18% at 143.8 mW; r18: 2.17% and 2.18%) | `signoff` ir, fed at 24 + 24 bumps on 16 um pads | met |
-| Clock quality at the ports | port registers within 5% of the period of the mean arrival, clock slew 60 ps | r18: lclk port skew 56.5 / 54.8 / 54.3 ps at SS / TT / FF against 44.4 (117 of 5,111 port registers over at SS); clock slew 101.8 ps at TT on 22 pins (r11: 86.1 ps, 126 ps) | `signoff` clocks | open |
-| Constraints | no easier than the specification, nothing unconstrained, every exception with a reason | r21 and r19: pass (25 exceptions; r18: pass, 95,400 timed endpoints) | `signoff` sdc, constrained, exceptions | met |
-| Macro power in the IR run | 4 mW per replay SRAM, 1.5 mW per register file | r21: 4.05 mW per replay SRAM, 6.21 mW per register file, every macro at or above its figure (r19, r18: the same) | scripts/macro_power.py | met |
-| OCC pulses and aclk | exactly the programmed full-width pulses | r11 RTL: pass | scripts/occ_sim.sh | met |
-| No unknown control output after reset | none | r11 RTL: pass | scripts/four_state.sh | met |
-| Scan shift through every chain | whole pattern out | r21: pass, 16 chains, 14,681 flops, final routed netlist (r19, r18, r16: pass) | scripts/scan_shift.sh | met |
-| Coverage, lines and branches | 90% | r11: 99.8% and 99.6% (mutants 29 of 30, control 19 of 20) | `signoff` coverage | met |
+| Setup, extracted, all modes and corners | 0 ps | r26: func and capture -103.3 ps at SS (176 endpoints, 5.39 ns in all; 156 in the transmit CRC of tx_phy_out), TT, FF and shift mode pass, fabric outputs pass (r22: -241.8 ps at SS on 1,824 endpoints, the packer's plan-to-beat paths; r21: -197.6 ps) | `signoff` slack | open |
+| Hold, extracted | 0 ps | r26: SS and TT pass; FF -17.6 ps on 10 register-file data inputs in every mode (r22: -17.0 ps at SS, -15.9 ps at FF on a scan link; r21: -4.5 ps at FF) | `signoff` slack | open |
+| Recovery and removal | 0 ps | r26: pass in every mode and corner (r09: -115 ps in shift) | `signoff` slack | met |
+| Transmit throughput | 4.0 cycles per flit | r26: 4.000 | bench run workload | met |
+| Receive throughput | 4.0 cycles per flit | r26: 4.000 | bench run workload | met |
+| Header latency, fabric to PHY | 8 cycles | r26: 8 | bench run latency | met |
+| Receive latency, PHY to fabric | 13 cycles | r26: 10 | bench run latency | met |
+| Cells as placed | about 50,000 | r26: 93,755 routed with taps and port buffers (80,188 synthesized; r21: 96,170 routed) | `signoff` size and placement | open |
+| Utilization | 54% | r26: 52.4% routed (cells and macros over the core; r21: 54.1%) | scripts/utilization.py | met |
+| Core aspect (height / width) | about 1.5 | r26: 1.500 (core 168.48 x 252.72 um) | scripts/utilization.py | met |
+| SLVT share | at most 28% of cells | r26: 14.6% of 93,755 cells (r21: 16.5% of 96,170) | scripts/slvt_share.py | met |
+| Skew within a domain | 80 ps | r26: lclk 76 / 58 / 49 ps at SS / TT / FF (r21: 180 / 155 / 144); rclk 42 / 25 / 23; aclk 50 / 50 / 50 | scripts/clock_report.tcl on extracted parasitics | met |
+| Insertion delay | 350 ps lclk and rclk, 420 ps aclk | r26: lclk 591 / 440 / 357 ps at SS / TT / FF; rclk 401 / 294 / 238; aclk 604 / 458 / 379 (r21: lclk 715 / 556 / 469) | scripts/clock_report.tcl | open (every domain at SS, lclk and aclk at TT, lclk at FF) |
+| Global-route overflow | none | r26: 424 after the global route, 486 and 432 after the repair stages, 2 in the ECO's global route (r22: 1,899, 2,424 and 2,477; r18 to r21: 1,056) | run r26 | open |
+| Detailed route | no violation | r26: 0 after the route repair stage (55 after the ECO's four passes, 60 after the first detailed route's); sign-off's routing check passes, no open net (r21, r19, r18: 0) | run r26, `signoff` routing | met |
+| LVS | no open or short | r26: pass (r21, r19, r18, r16: pass; r15: 385 shorts) | `signoff` lvs | met |
+| DRC | no marker beyond a stock block's | r26: pass, 258 rules (r21, r19 and r18: pass) | `signoff` drc | met |
+| Slew and load, port buffers | Liberty's and the SDC's limits, a buffer at every port | r26: slew over 320 ps on 54 pins at SS (39 TT, 37 FF), worst 0.390 ns, mostly scan-enable pins of u_csr_axi.counter and u_rx_front.beat_data; capacitance and port buffers pass (r22: 87 pins; r21: 153) | `signoff` electrical | open |
+| Function and logic on the final netlist | pass | r26: design, bench, coverage, mutants, gatesim (22 items), size, equiv, rtl, structure, crossings pass | `signoff` | met |
+| Idle standard-cell power | at most 15% of full load | r26: 15.1%: 12.07 mW idle against 79.84 mW at full load, TT (r21: 14.2%, 12.22 against 86.00 mW) | `signoff` power on the bench runs `idle` and `workload` | open |
+| Static IR drop | 3% per rail | r26: VDD 2.15% (15.0 mV), VSS 2.18% (15.3 mV) at 137.6 mW (r21: 2.18% at 143.8 mW) | `signoff` ir, fed at 24 + 24 bumps on 16 um pads | met |
+| Clock quality at the ports | port registers within 5% of the period of the mean arrival, clock slew 60 ps | r26: lclk port skew 42.0 / 32.3 ps at SS / TT against 44.4, no port register over (r18: 56.5 ps); clock slew 151.0 ps at TT on 40 aclk register clock pins (u_csr_axi.counter) | `signoff` clocks | open |
+| Constraints | no easier than the specification, nothing unconstrained, every exception with a reason | r26: pass (25 exceptions, 98,061 timed endpoints) | `signoff` sdc, constrained, exceptions | met |
+| Macro power in the IR run | 4 mW per replay SRAM, 1.5 mW per register file | r26: 4.05 mW per replay SRAM, 6.20 to 6.21 mW per register file, every macro at or above its figure | scripts/macro_power.py | met |
+| OCC pulses and aclk | exactly the programmed full-width pulses | r26 (RTL dd65e2b): pass, 11 captures | scripts/occ_sim.sh | met |
+| No unknown control output after reset | none | r26 (RTL dd65e2b): pass, 0 of 920 samples unknown | scripts/four_state.sh | met |
+| Scan shift through every chain | whole pattern out | r26: pass, 16 chains, 15,125 flops, final routed netlist | scripts/scan_shift.sh | met |
+| Coverage, lines and branches | 90% | r26: 99.8% and 99.6% (mutants 29 of 30, control 19 of 20) | `signoff` coverage | met |
 
 ## What is closed and what is open
 
 Closed: the specification (doc/), the protocol models (`make model`), the RTL of every unit, frozen at commit
-17dd748 with one change since (0a307fe, its reason in the commit; since the freeze an RTL change needs a reason
-from a report, a review or a failing test), the testbench with eleven runs that all pass (coverage 99.8% of lines
-and 99.6% of branches, mutants 29 of 30 and 19 of 20), the constraints for the three modes, 16 scan chains that
-shift whole on the routed netlist, and the flow stages from synthesis to GDS with the hand-off views
-(`make views`). On run r21's layout the detailed route is clean, and LVS, DRC, the routing check,
-equivalence, structure, placement, macros, grid, the constraint checks (sdc, constrained, exceptions),
-capacitance and the port buffers, static IR drop (2.18% on each rail), macro power, utilization (54.1%), SLVT
-share (16.5%), recovery and removal, hold at SS and TT, setup at FF, shift-mode setup, and the scan shift
-simulation pass, and so does idle power (14.2%). The OCC and four-state simulations pass on the RTL of
-0a307fe.
+17dd748 with three changes since (0a307fe, 4b3f2db and dd65e2b, each with its reason in the commit; since the
+freeze an RTL change needs a reason from a report, a review or a failing test), the testbench with eleven runs
+that all pass (coverage 99.8% of lines and 99.6% of branches, mutants 29 of 30 and 19 of 20), the constraints for
+the three modes, 16 scan chains that shift whole on the routed netlist, and the flow stages from synthesis to GDS
+with the hand-off views (`make views`). On run r26's layout the detailed route is clean, and LVS, DRC, the routing
+check, equivalence, rtl, structure, crossings, gatesim, placement, macros, grid, the constraint checks (sdc,
+constrained, exceptions), corners, parasitics, capacitance and the port buffers, static IR drop (2.15% and
+2.18%), macro power, utilization (52.4%), SLVT share (14.6%), recovery and removal, setup at TT and FF, shift-mode
+setup, hold at SS and TT, the skew of every domain, lclk's port skew and the scan shift, OCC and four-state
+simulations pass.
 
 Open (each sign-off and own-check miss has its row in signoff/pending):
-- setup at SS: -197.6 ps on 2,078 endpoints and -12.2 ps at TT on one (r21; r18 to r20: -199.2, -170.1 and
-  -230.7 ps), on the packer's plan registers into beat_data through the slot multiplexer's select nets, and
-  two fabric outputs at -4.4 ps; each full reroute of the ECO moves it by tens of ps, and routing the worst 3%
-  of nets first in the ECO's global route (r21) did not take it out of that range. The repair
-  stages route the repaired design globally in full (their incremental route stops with GRT-0228 at the lower
-  layers' real capacity), and that route gives the packer's critical nets no preference in the squares that
-  still overflow (1,056 in r18's global route);
-- hold at FF: -4.5 ps on 9 endpoints in func and capture and -3.9 ps on 8 in shift (r21; r20: -9.1 ps; r22, a
-  different route: -17.0 ps at SS, -15.9 ps at FF), on scan links and register-file inputs whose launching
-  register's output net the ECO's slew repair split, and on one fabric input whose delay cell the ECO left out
-  for setup; the ECO's hold check covers split nets since commit ef6e352, which no layout has yet been signed off
-  with;
-- slew on 153 pins at SS (r21), on the packer's logic nets whose wire the ECO's full reroute lengthened after
-  repair_design had timed the first route (one select net from 48 to 73 fF, 0.66 ns at its far loads);
+- setup at SS: -103.3 ps on 176 endpoints (r26; r22: -241.8 ps on 1,824). 156 are the transmit CRC in
+  tx_phy_out (stage_data into crc_state): the launching register's clock comes 57 ps after the capturing one's,
+  its QN drives 19.6 fF from an SDFHx1, and nine XOR levels follow. The ECO's own timing of its edit read
+  -30.6 ps there before its route; the gap to sign-off was not traced. The packer's plan-to-beat paths, the
+  worst in every run up to r22, pass since the select copies;
+- hold at FF: -17.6 ps on ten register-file data inputs in every mode (r26): the ECO's slew repair buffered their
+  nets after its probes had read them at up to +25.4 ps, and the check after that repair guards only at SS; since
+  commit eb09f87 the ECO puts a delay cell on every macro data input below 30 ps at some corner (run r27, below);
+- slew over 320 ps on 54 pins at SS (r26), mostly scan-enable pins of u_csr_axi.counter and u_rx_front.beat_data;
+  not traced further;
+- clock slew at TT: 151.0 ps on 40 aclk register clock pins (u_csr_axi.counter) against 60 ps (r26);
+- insertion delay: every domain at SS, lclk and aclk at TT, lclk at FF (r26: lclk 591, 440 and 357 ps against
+  350); the earliest lclk sinks are the OCC's own registers and u_tx_packer.fresh_entry, the latest
+  u_tx_phy_out.phy_tx_data; the OCC's pulse gate sits at the clock port and its multiplexer at the tree's root;
+  not yet changed;
+- idle power: 15.1% of full load against 15% (r26: 12.07 against 79.84 mW at TT; r21: 14.2%): the select copies
+  took 6.2 mW off the full load, and the idle power, clock trees and leakage, stayed;
 - the flow's repair stages on global routes still time lclk into aclk with both corners in one session, where
   aclk's latency mixes them, and pad paths for hold misses that sign-off, one corner at a time, does not see; the
   ECO stage takes such padding off afterwards where hold allows, but the repair itself is unchanged;
-- clocks: every domain's insertion at SS and lclk's and aclk's at every corner (r21: lclk 715, 556 and 469 ps),
-  lclk's skew (180 ps at SS), lclk's port skew (r18: 56.5 ps against 44.4) and clock slew at TT (r18: 101.8 ps
-  on 22 pins); the earliest lclk sinks are the OCC's own five registers, about 65 ps ahead of the rest, the
-  latest the packer's entry registers; the OCC's pulse gate sits at the clock port and its multiplexer 90 um
-  away at the tree's root, so that one ICGx4 drives the wire between them (157 ps at the multiplexer at SS in
-  r20); not yet changed;
-- without a check of their own: the cell count (96,170 routed against the planned 50,000) and the trunks'
-  non-default rule (DR-10), which the global router still cannot keep;
-- the global route's figures differ between r17 and r18, which ran the same flow and RTL at the same thread
-  counts (overflow 1,879 and 1,056); the cause was not traced.
+- without a check of their own: the cell count (93,755 routed against the planned 50,000), the global route's
+  overflow (424 in r26) and the trunks' non-default rule (DR-10), which the global router still cannot keep;
+- the global route's figures differ between runs of one flow and RTL at the same thread counts (r17 and r18,
+  r18 and r22); the cause was not traced. Placement repeats exactly, at 3, 4 and 12 threads alike (r25, r26).
 
-Timing, power, IR, constraint and own-check figures are from r21's clean route (the sign-off command's own
-extraction), flow of commit c3525ff; HEAD's flow (c9a1bac) differs from it only in the ECO's route, which keeps
-the clock nets' wires. Clocks-item figures are from r18's (flow of d8b6951). The
+Figures in this README are from run r26 (`make signoff` from a clean clone at commit 6ee81af, RTL of dd65e2b),
+the sign-off command's own extraction, unless marked with another run. HEAD's flow differs from r26's only in
+the ECO stage's macro-input hold listing (commit eb09f87), which run r27 tried on r26's detailed route. The
 `signoff` command is used as installed; no item is pending against the tool itself.
 
 ## Running
