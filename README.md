@@ -21,9 +21,10 @@ a detailed route of four passes, a timing ECO on the routed database (`make eco`
 
 The latest full run is r26: `make signoff` in a clean clone at commit 6ee81af, synthesis to GDS in 1 h 27 min,
 then `signoff run signoff/fpk.toml` with every check and the own scripts (runs/r26-select-copies.rst). Its verdict
-is SIGNOFF FAIL. Two of the four failing checks fail for bookkeeping: slack, because two pending rows (a fabric
-output's setup) had no miss under them any more, and record, because runs/signoff.csv still held r11's figures;
-the rows are removed and the file renewed since (see r26's record). What misses, each under its pending row: setup
+is SIGNOFF FAIL, with clocks and electrical open. Slack and record fail on bookkeeping alone: slack because two
+pending rows (a fabric output's setup) had no miss under them any more, its real misses all being under pending
+rows, and record because runs/signoff.csv still held r11's figures; the rows are removed and the file renewed
+since (see r26's record). What misses, each under its pending row: setup
 at SS by 103.3 ps on 176 endpoints (5.39 ns in all; r22: -241.8 ps on 1,824), 156 of them in the transmit CRC of
 tx_phy_out, with TT and FF passing; hold at FF by 17.6 ps on ten register-file data inputs, SS and TT passing;
 slew over 320 ps on 54 pins at SS, mostly scan-enable pins; clock slew at TT on 40 aclk register pins (151 ps
