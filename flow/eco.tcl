@@ -170,19 +170,27 @@ foreach inst [$block getInsts] {
       if {[llength $pin] != 1} {
         error "eco: new buffer $name drives $pin_name, which matches [llength $pin] pins"
       }
+      # A macro data input gets a guard of 110 ps and two delay cells (about 30 ps at FF, 80 at SS): the register
+      # files' hold time comes from a typical-only view, and on r27's misses hold at FF lay 80 ps below hold at SS
+      # (u_rx_ebuf.u_ebuf_ram_1 wdata_in[1]: +60.3 ps at SS, -20.1 ps at FF, below the new buffer wire12915).
+      set macro_pin [string match fake* $master]
+      set guard [expr {$macro_pin ? 110 : 50}]
+      set cells [expr {$macro_pin ? 2 : 1}]
       set hold [get_property $pin slack_min]
-      if {$hold eq "INF" || $hold >= 50} continue
+      if {$hold eq "INF" || $hold >= $guard} continue
       set setup [get_property $pin slack_max]
-      if {$setup ne "INF" && $setup < 40} {
+      if {$setup ne "INF" && $setup < 40 * $cells} {
         puts [format "eco: hold %.1f ps at %s below new buffer %s kept, setup slack %.1f ps" $hold $pin_name \
           $name $setup]
         incr slew_hold_kept
         continue
       }
       dict set touched [get_full_name [get_nets -of_objects $pin]] 1
-      insert_buffer -buffer_cell HB2xp67_ASAP7_75t_R -load_pins $pin -buffer_name eco_slew_hold_$slew_hold \
-        -net_name eco_slew_hold_net_$slew_hold
-      incr slew_hold
+      for {set n 0} {$n < $cells} {incr n} {
+        insert_buffer -buffer_cell HB2xp67_ASAP7_75t_R -load_pins $pin -buffer_name eco_slew_hold_$slew_hold \
+          -net_name eco_slew_hold_net_$slew_hold
+        incr slew_hold
+      }
     }
   }
 }
