@@ -9,16 +9,16 @@ fpk,bench_tx_cycles_per_flit,4
 fpk,bench_tx_latency_max,8
 fpk,bench_workload_end_ns,3902.8
 fpk,bench_workload_start_ns,342.7
-fpk,cell_area_um2,15141.7
+fpk,cell_area_um2,14657.6
 fpk,core_area_um2,42578.3
 fpk,die_area_um2,44416.5
 fpk,excepted_endpoints,464
 fpk,exceptions,25
-fpk,hold_slack_ns,-0.004881
+fpk,hold_slack_ns,-0.017614
 fpk,max_delays_ns,10.8889
 fpk,period_ns,0.8889
 fpk,power_mw,140.244
-fpk,setup_slack_ns,-0.194651
-fpk,synth_cells,78461
-fpk,timed_endpoints,95400
-fpk,wire_length_um,1.49322e+06
+fpk,setup_slack_ns,-0.103308
+fpk,synth_cells,80188
+fpk,timed_endpoints,98061
+fpk,wire_length_um,1.28605e+06

@@ -134,7 +134,11 @@ which split aclk into two unbalanced trees (hold -252.5 ps at SS after the tree)
 make the SDC name the original gate and hold that gate FIRM while the tree is built
 (runs/r25-plan-select-decode.rst). r26 (commit 6ee81af) holds each select in four copies: at placement the
 beat_data paths have 254.7 ps to spare, the global route's overflow falls from 1,899 to 424, and the sign-off
-reads the figures above (runs/r26-select-copies.rst). The table gives r21's figures, with earlier runs' beside
+reads the figures above (runs/r26-select-copies.rst). r27 (the ECO and later stages of commit eb09f87 on r26's detailed route, with a
+sign-off of timing, LVS and equivalence) puts a delay cell on every macro data input that the probes read below
+30 ps: r26's worst register-file input passes, but six others that the ECO's slew repair buffered after the
+probes miss by up to 20.1 ps at FF, their hold at SS being 80 ps higher (runs/r27-eco-macro-hold.rst); setup
+reads -78.9 ps at SS on 131 endpoints. The table gives r21's figures, with earlier runs' beside
 them.
 
 ## Targets
@@ -211,7 +215,9 @@ Open (each sign-off and own-check miss has its row in signoff/pending):
   worst in every run up to r22, pass since the select copies;
 - hold at FF: -17.6 ps on ten register-file data inputs in every mode (r26): the ECO's slew repair buffered their
   nets after its probes had read them at up to +25.4 ps, and the check after that repair guards only at SS; since
-  commit eb09f87 the ECO puts a delay cell on every macro data input below 30 ps at some corner (run r27, below);
+  commit eb09f87 the ECO puts a delay cell on every macro data input below 30 ps at some corner, which r27 showed
+  to leave six inputs that the repair buffered (-20.1 ps at FF, +60.3 ps at SS), and since commit 74c53c3 those
+  get two delay cells below 110 ps at SS (run r28);
 - slew over 320 ps on 54 pins at SS (r26), mostly scan-enable pins of u_csr_axi.counter and u_rx_front.beat_data;
   not traced further;
 - clock slew at TT: 151.0 ps on 40 aclk register clock pins (u_csr_axi.counter) against 60 ps (r26);
@@ -231,7 +237,8 @@ Open (each sign-off and own-check miss has its row in signoff/pending):
 
 Figures in this README are from run r26 (`make signoff` from a clean clone at commit 6ee81af, RTL of dd65e2b),
 the sign-off command's own extraction, unless marked with another run. HEAD's flow differs from r26's only in
-the ECO stage's macro-input hold listing (commit eb09f87), which run r27 tried on r26's detailed route. The
+the ECO stage: the macro-input hold listing (commit eb09f87, run r27 on r26's detailed route) and the guard of
+110 ps with two delay cells on macro inputs below the slew repair's new buffers (commit 74c53c3, run r28). The
 `signoff` command is used as installed; no item is pending against the tool itself.
 
 ## Running
