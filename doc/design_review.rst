@@ -95,7 +95,10 @@ misses a target, and moderate otherwise.
        where the router otherwise restarts its iterations net by net (r08). In run r11's tree the latest lclk
        register (``u_link_ctl.idle_count``, 642 ps at SS on the placement estimate) sits on the ungated branch,
        which the tree builder delays with twelve BUFx16f cells (about 210 ps) to match the gated branches below
-       the root and inferred gates; the insertion is set by the gated branches' depth
+       the root and inferred gates; the insertion is set by the gated branches' depth. Run r26 (the aclk gate held
+       FIRM while the tree is built, so that it is not cloned): lclk skew 76, 58 and 49 ps at SS, TT and FF
+       within 80, lclk's port skew 42.0 ps at SS within 44.4; insertion still over, lclk 591, 440 and 357 ps, rclk
+       401 ps and aclk 604 ps at SS (runs/r26-select-copies.rst): open
    * - DR-11
      - Adding the specified macro power to the Liberty power makes each register file draw 7.7 mW, and one thin M5
        strap across a column then takes a quarter of the IR budget.
@@ -111,7 +114,9 @@ misses a target, and moderate otherwise.
        register files (50 mW in a 73 x 56 um block). Run r11 puts the M8 and M9 straps every 10.8 um per rail
        (was 21.6) and feeds each bump over a 16 um pad on two straps: 2.10% (VDD) and 2.13% (VSS) at 140 mW,
        worst still at a register file (``u_ebuf_ram_5``), within the 3% limit. Own M6 straps over the register
-       files were tried in r11 and taken out, since they cut the outer columns off VDD (PSM-0069)
+       files were tried in r11 and taken out, since they cut the outer columns off VDD (PSM-0069). Run r26: 2.15%
+       (VDD) and 2.18% (VSS) at 137.6 mW; the IR run gives each replay SRAM 4.05 mW and each register file 6.20 to
+       6.21 mW, and scripts/macro_power.py passes
    * - DR-12
      - With ``test_mode`` as its test enable, the aclk gate passes every lclk pulse in capture while timing assumes
        1777.8 ps.
@@ -152,7 +157,10 @@ misses a target, and moderate otherwise.
        the overflow map matches the router's failures, the first pass leaves 36,343 violations instead of
        141,529, the four passes end at 571, the ECO stage at 325 and a route repair stage at 0; LVS passes
        (runs/r16-routing-capacity.rst). The squares still overflow the global route (1,833 in all), and the
-       packer's paths through them set the setup miss: open for timing
+       packer's paths through them set the setup miss. Run r26 decodes the slot multiplexer's selects ahead of the
+       plan register and holds each in four copies, one per 32-bit group of a slot: the global route's overflow
+       falls to 424 (r22: 1,899) and the packer's paths pass (runs/r26-select-copies.rst); the overflow is not yet
+       zero: open
    * - DR-16
      - Port buffers at about 2,500 ports and hold padding on about 650 fabric inputs add about 5% to the cell count.
      - moderate
@@ -163,7 +171,8 @@ misses a target, and moderate otherwise.
        delay cells on the fabric inputs then cost those inputs setup where they drive long wires (r09). Run r11
        moves every delay cell more than 20 um from its loads to their centre after each hold repair (312 after the
        tree, 458 after the repair on global routes); setup after that stage is -53.1 ps at SS (r09: -142.8), on
-       lclk-to-aclk paths into ``u_csr_axi`` rather than fabric inputs
+       lclk-to-aclk paths into ``u_csr_axi`` rather than fabric inputs. Run r26: 80,188 cells synthesized and
+       93,755 routed, taps and port buffers included (r21: 96,170), against about 50,000 planned: open
    * - DR-17
      - The register file's pin ``rclk`` is its read clock and takes lclk, which makes it easy to wire to the block's
        rclk.
