@@ -34,11 +34,11 @@ Sign-off
 --------
 
 `signoff run signoff/fpk.toml --only corners,parasitics,slack,electrical,lvs,equiv,routing` on r27's final
-layout, with r26's pending rows (the routing item's result is given below where it ended):
+layout, with r26's pending rows:
 
 .. code-block:: text
 
-   equiv, lvs, corners, parasitics   pass
+   equiv, lvs, routing, corners, parasitics   pass
    slack   setup/func/SS  -78.93 ps  u_tx_phy_out.stage_data[181] to u_tx_phy_out.crc_state[18]; 131 of
                                      31,469 endpoints, 2.227 ns in all (r26: -103.31 ps, 176, 5.39 ns)
            hold/func/FF   -20.07 ps  u_rx_front.beat_data[65] to u_rx_ebuf.u_ebuf_ram_1 wdata_in[1]; 6 of

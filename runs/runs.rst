@@ -299,12 +299,12 @@ overflow and DRC come from stages that these runs did not reach yet.
      - r26-select-copies.rst
    * - r27
      - dd65e2b, r26's detailed route; macro data inputs below 30 ps listed for delay cells (flow of eb09f87)
-     - ECO, route repair, final, GDS; sign-off of corners, parasitics, slack, electrical, lvs, equiv
+     - ECO, route repair, final, GDS; sign-off of corners, parasitics, slack, electrical, lvs, equiv, routing
      - -78.9 SS extracted (131 endpoints, the transmit CRC); TT and FF pass
      - -2.23 SS extracted
      - pass at SS and TT; -20.1 FF (6 register-file inputs below new slew-repair buffers)
      - r26's (2 in the ECO's global route)
-     - 73 after the ECO's four passes, 0 after the route repair; sign-off: lvs passes
+     - 73 after the ECO's four passes, 0 after the route repair; sign-off: routing and lvs pass
      - not read
      - not measured
      - r27-eco-macro-hold.rst
