@@ -308,5 +308,16 @@ overflow and DRC come from stages that these runs did not reach yet.
      - not read
      - not measured
      - r27-eco-macro-hold.rst
+   * - r28
+     - dd65e2b, r26's detailed route; two delay cells on macro inputs below the slew repair's buffers (flow of 74c53c3)
+     - ECO, route repair, final, GDS; sign-off of corners, parasitics, slack, electrical, lvs, equiv
+     - -80.2 SS extracted (131 endpoints, the transmit CRC); TT and FF pass
+     - -2.24 SS extracted
+     - pass at SS and TT; -17.6 FF (1 register-file input)
+     - r26's (ECO's global route not read)
+     - 33 after the ECO's four passes, 0 after the route repair; sign-off: lvs passes
+     - not read
+     - not measured
+     - r28-eco-macro-guard.rst
 
 Other records: r03-ci-rehearsal.rst (the CI run from a clean clone, and each own check failing on a bad input).

@@ -138,7 +138,10 @@ reads the figures above (runs/r26-select-copies.rst). r27 (the ECO and later sta
 sign-off of timing, LVS and equivalence) puts a delay cell on every macro data input that the probes read below
 30 ps: r26's worst register-file input passes, but six others that the ECO's slew repair buffered after the
 probes miss by up to 20.1 ps at FF, their hold at SS being 80 ps higher (runs/r27-eco-macro-hold.rst); setup
-reads -78.9 ps at SS on 131 endpoints. The table gives r21's figures, with earlier runs' beside
+reads -78.9 ps at SS on 131 endpoints. r28 (commit 74c53c3, the same way, with a sign-off of timing, LVS and equivalence) gives macro
+data inputs below the slew repair's new buffers two delay cells under 110 ps at SS: hold then misses on one
+register-file input, by 17.6 ps at FF, and setup reads -80.2 ps at SS on 131 endpoints
+(runs/r28-eco-macro-guard.rst). The table gives r21's figures, with earlier runs' beside
 them.
 
 ## Targets
@@ -216,8 +219,9 @@ Open (each sign-off and own-check miss has its row in signoff/pending):
 - hold at FF: -17.6 ps on ten register-file data inputs in every mode (r26): the ECO's slew repair buffered their
   nets after its probes had read them at up to +25.4 ps, and the check after that repair guards only at SS; since
   commit eb09f87 the ECO puts a delay cell on every macro data input below 30 ps at some corner, which r27 showed
-  to leave six inputs that the repair buffered (-20.1 ps at FF, +60.3 ps at SS), and since commit 74c53c3 those
-  get two delay cells below 110 ps at SS (run r28);
+  to leave six inputs that the repair buffered (-20.1 ps at FF, +60.3 ps at SS); since commit 74c53c3 those get
+  two delay cells below 110 ps at SS, and r28's partial sign-off leaves one input at -17.6 ps at FF
+  (u_rx_ebuf.u_ebuf_ram_7 wdata_in[6], with no new buffer on it; not traced);
 - slew over 320 ps on 54 pins at SS (r26), mostly scan-enable pins of u_csr_axi.counter and u_rx_front.beat_data;
   not traced further;
 - clock slew at TT: 151.0 ps on 40 aclk register clock pins (u_csr_axi.counter) against 60 ps (r26);
@@ -238,7 +242,8 @@ Open (each sign-off and own-check miss has its row in signoff/pending):
 Figures in this README are from run r26 (`make signoff` from a clean clone at commit 6ee81af, RTL of dd65e2b),
 the sign-off command's own extraction, unless marked with another run. HEAD's flow differs from r26's only in
 the ECO stage: the macro-input hold listing (commit eb09f87, run r27 on r26's detailed route) and the guard of
-110 ps with two delay cells on macro inputs below the slew repair's new buffers (commit 74c53c3, run r28). The
+110 ps with two delay cells on macro inputs below the slew repair's new buffers (commit 74c53c3, run r28 on r26's detailed route, with
+a sign-off of timing, LVS and equivalence only). The
 `signoff` command is used as installed; no item is pending against the tool itself.
 
 ## Running
