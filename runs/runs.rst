@@ -303,7 +303,7 @@ overflow and DRC come from stages that these runs did not reach yet.
      - -78.9 SS extracted (131 endpoints, the transmit CRC); TT and FF pass
      - -2.23 SS extracted
      - pass at SS and TT; -20.1 FF (6 register-file inputs below new slew-repair buffers)
-     - r26's (2 in the ECO's global route)
+     - r26's (0 in the ECO's global route)
      - 73 after the ECO's four passes, 0 after the route repair; sign-off: routing and lvs pass
      - not read
      - not measured
@@ -314,7 +314,7 @@ overflow and DRC come from stages that these runs did not reach yet.
      - -80.2 SS extracted (131 endpoints, the transmit CRC); TT and FF pass
      - -2.24 SS extracted
      - pass at SS and TT; -17.6 FF (1 register-file input)
-     - r26's (ECO's global route not read)
+     - r26's (0 in the ECO's global route)
      - 33 after the ECO's four passes, 0 after the route repair; sign-off: lvs passes
      - not read
      - not measured
