@@ -31,8 +31,11 @@ slew over 320 ps on 54 pins at SS, mostly scan-enable pins; clock slew at TT on 
 against 60); and the insertion delay of every domain at SS. Everything else passes: the function group (design,
 bench, coverage, mutants, gatesim, size, equivalence, rtl, structure, crossings), LVS, DRC, routing, placement,
 macros, grid, power, IR (2.18%), corners, parasitics, the constraint checks and lclk's port skew (42.0 ps at SS
-against 44.4, r18: 56.5). The own scripts: utilization 52.4%, SLVT share 14.6%, lclk skew 76 ps at SS (r21: 180),
-scan shift through all 16 chains, the OCC and four-state simulations pass.
+against 44.4, r18: 56.5). The own scripts: utilization 52.4%, SLVT share 14.6%, the skew of every domain (lclk 76 ps at
+SS; r21: 180), scan shift through all 16 chains, macro power, and the OCC and four-state simulations pass; idle
+power misses, at 15.1% of full load against 15%, and so does every domain's insertion delay at SS. Two ECO-only
+runs on r26's detailed route with the ECO changes since (r27, r28; HEAD's flow is r28's) took hold at FF to one
+register-file input at -17.6 ps and setup to -80.2 ps at SS, on a sign-off of timing, LVS and equivalence only.
 
 Run r11's full sign-off, `make signoff SIGNOFF_FLAGS=--record`, ran on its GDS (RTL 0a307fe, flow 4b944d7;
 runs/signoff.csv held its figures until r26): SIGNOFF FAIL, 21 checks passing. Routing, DRC, LVS, clocks and electrical
