@@ -38,10 +38,16 @@ module rx_front
 
   // The data and first flag load zeros while phy_rx_valid is low, so that in standby, with rclk running for
   // fast exit, the framing and CRC logic behind the register does not follow whatever the PHY drives on an idle
-  // lane.
+  // lane. The data register loads only on a valid beat, on the edge after one (to clear it) and in reset, so
+  // its clock gate holds it in standby; it keeps zeros meanwhile.
   always_ff @(posedge clock_free) begin
     input_first <= phy_rx_first & phy_rx_valid;
-    input_data <= phy_rx_data & {512{phy_rx_valid}};
+  end
+
+  always_ff @(posedge clock_free) begin
+    if (phy_rx_valid || input_valid || reset) begin
+      input_data <= phy_rx_data & {512{phy_rx_valid}};
+    end
   end
 
   // FLIT FRAMING
