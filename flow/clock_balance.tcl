@@ -235,12 +235,54 @@ proc balance_trim_chains {clocks step} {
   return $removed
 }
 
+# Worst setup slack (seconds) at the outputs of the registers whose clock pins are listed, or "" if none is
+# timed.
+proc balance_launch_slack {pins} {
+  set worst ""
+  foreach name $pins {
+    set inst [$::block findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
+    if {$inst eq "NULL"} {
+      error "clock balance: no instance for pin $name"
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set pin [sta::find_pin [$iterm getName /]]
+      if {$pin eq "NULL" || $pin eq ""} {
+        continue
+      }
+      set slack [get_property $pin slack_max]
+      if {$slack eq "INF" || $slack eq ""} {
+        continue
+      }
+      set slack [sta::time_ui_sta $slack]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
+}
+
 # Step 2: pad early leaves.
 proc balance_pad_leaves {clocks step round} {
   set leaves [balance_leaves $clocks]
   set medians [balance_medians $leaves]
   set inserted 0
   set late 0
+  # Slacks are read for every early leaf before the first buffer goes in, so that no edit retimes the design
+  # between two reads.
+  set launch_slacks [dict create]
+  dict for {name entry} $leaves {
+    lassign $entry clock times
+    if {$clock ni $clocks} {
+      continue
+    }
+    if {[dict get $medians $clock] - [balance_mean $times] >= $step / 2} {
+      dict set launch_slacks $name [balance_launch_slack [lindex $entry 3]]
+    }
+  }
   dict for {name entry} $leaves {
     lassign $entry clock times
     if {$clock ni $clocks} {
@@ -254,6 +296,23 @@ proc balance_pad_leaves {clocks step round} {
     }
     if {$count <= 0} {
       continue
+    }
+    # A pad delays the paths that the leaf's registers launch as much as it helps those they capture. In r26 a
+    # pad on the leaf of u_tx_phy_out.stage_data put its launch 57 ps after the capturing crc_state's clock,
+    # and that path was the worst at SS (-103.3 ps). A leaf gets only as many steps as its registers' worst
+    # launched setup slack allows with 20 ps left.
+    set launch [expr {[dict exists $launch_slacks $name] ? [dict get $launch_slacks $name] : [balance_launch_slack [lindex $entry 3]]}]
+    if {$launch ne ""} {
+      set allowed [expr {int(floor(($launch - 20e-12) / $step))}]
+      if {$allowed < $count} {
+        incr ::balance_capped
+        puts [format "clock balance: %s keeps %d of %d steps, launched setup slack %.1f ps" $name \
+          [expr {max($allowed, 0)}] $count [sta::time_sta_ui $launch]]
+        set count $allowed
+      }
+      if {$count <= 0} {
+        continue
+      }
     }
     set driver [$::block findInst $name]
     lassign [$driver getLocation] x y
@@ -289,6 +348,7 @@ proc balance_pad_leaves {clocks step round} {
 
 proc balance_clocks {clocks} {
   set ::balance_serial 0
+  set ::balance_capped 0
   set step [expr {22e-12}]
   sta::worst_slack_cmd max
   balance_spread "before" $clocks
@@ -302,4 +362,5 @@ proc balance_clocks {clocks} {
     sta::worst_slack_cmd max
     balance_spread "after round $round" $clocks
   }
+  puts "clock balance: $::balance_capped leaf pads capped by launched setup slack"
 }

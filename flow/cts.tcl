@@ -182,6 +182,56 @@ foreach {iterm root_name} $detached {
   puts [format "%s/%s on %s, fed like %s %.1f um away" [$inst getName] [[$iterm getMTerm] getName] [$net getName] \
     [$best getName] [expr {$best_distance / double($dbu)}]]
 }
+# LEAF BUFFERS
+# The tree builder can leave a leaf buffer far from the registers it drives. In r26 clkbuf_4_7_0_net1211_regs
+# stood 63.5 um from the centroid of its ten aclk registers (u_csr_axi.counter), and sign-off read 151 ps of clock
+# slew at TT on them against 60 ps; 4 more leaves stood 20 to 30 um away, the other 438 under 20. A leaf buffer
+# (driving register clock pins only) more than 20 um from the centroid of its pins moves onto it; the
+# legalization below places it.
+set leaf_moves 0
+set leaf_worst 0.0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver NULL
+  set pins {}
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[$iterm isInputSignal]} {
+      set master [[$iterm getInst] getMaster]
+      if {![$master isSequential] || [string match ICG* [$master getName]]} {
+        set leaf 0
+      }
+      lappend pins $iterm
+    }
+  }
+  if {!$leaf || $driver eq "NULL" || ![llength $pins] || ![is_clock_cell [$driver getMaster]]} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $pins {
+    set box [$iterm getBBox]
+    incr sum_x [$box xCenter]
+    incr sum_y [$box yCenter]
+  }
+  set center_x [expr {$sum_x / [llength $pins]}]
+  set center_y [expr {$sum_y / [llength $pins]}]
+  lassign [$driver getLocation] x y
+  set distance [expr {(abs($x - $center_x) + abs($y - $center_y)) / double($dbu)}]
+  if {$distance > 20.0} {
+    set leaf_worst [expr {max($leaf_worst, $distance)}]
+    $driver setLocation $center_x $center_y
+    $driver setPlacementStatus PLACED
+    incr leaf_moves
+    puts [format "leaf buffer %s moved %.1f um onto its %d pins" [$driver getName] $distance [llength $pins]]
+  }
+}
+puts [format "leaf buffers moved: %d, the farthest %.1f um" $leaf_moves $leaf_worst]
+
 # SCAN ORDER
 # Each chain is reordered so that flops on one leaf net follow each other (see scan_reorder.tcl). On r08's tree
 # 1,775 of the 14,681 links then crossed leaves, and hold repair needed 4,108 cells against 9,628 without it.

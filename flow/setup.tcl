@@ -31,7 +31,10 @@ if {[file extension $input] eq ".v"} {
 }
 
 # CELL CHOICE
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+# The scan flops may change drive (SDFHx1 to SDFHx4) and flavour. Up to r28 every SDF* cell was barred here as in
+# synthesis, so no repair could size a scan flop: r26's worst setup path at SS started at an SDFHx1 whose QN
+# drove 16.9 fF in 157 ps (u_tx_phy_out.stage_data[181] into the transmit CRC). SDFL, ICG and DFFHQx4 stay barred.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*}
 
 # PARASITICS
 source $platform/setRC.tcl
