@@ -262,6 +262,9 @@ The clock-tree stage (flow/cts.tcl) works as follows:
 - The OCC cells, the root gates and the inferred gates take their LVT twins, the inferred gates at x2.
 - The macro clock pins are taken off before the tree. Each then gets a copy of its nearest leaf buffer, fed from that
   buffer's input and placed beside the pin, so macros sit at the depth of the registers around them.
+- A leaf buffer that the builder left more than 20 um from the centroid of its register clock pins moves onto it
+  before legalization (run r26's tree left one aclk leaf 63.5 um away, and sign-off read 151 ps of clock slew on
+  its ten registers at TT).
 - The tree builder balances every clock gate against the registers with delay buffers. That overshoots ahead of the
   aclk gate, so flow/clock_align.tcl removes buffers from that chain until the mean aclk register arrival is within
   one buffer of the mean lclk arrival (25 of 28 removed in run r08).
@@ -270,12 +273,17 @@ The clock-tree stage (flow/cts.tcl) works as follows:
   buffers as bring its subtree's latest pin (its median pin, above 1,000 pins) to the clock's median; each leaf
   that is then more than half a buffer early gets BUFx4 buffers in series ahead of its driver, in two rounds. On
   r11's tree this took the lclk pins from 443-669 ps to 527-582 ps (18 delay buffers out, 285 buffers in; rclk
-  345-388 ps). A leaf that stays late with no chain above it is only reported.
+  345-388 ps). A leaf that stays late with no chain above it is only reported. Since run r29 a leaf gets only as
+  many buffers as the worst setup slack of the paths that its registers launch allows with 20 ps left: in r26 a
+  pad on the leaf of ``u_tx_phy_out.stage_data`` delayed the launch of the worst setup path at SS by 45 ps.
 - The SDC is read again with ``clock_tree_built`` set, and setup and hold are repaired at SS and FF together.
 
 As built (runs r07 and r08) the lclk path is 14 stages, about 600 ps at SS, because the inferred gates below the
-root gates add a gate and up to four subtree levels. The double-width rule on the trunks had to be taken off at
-global route, where the router kept disabling it net by net in the congested west and starting its iterations again.
+root gates add a gate and up to four subtree levels. Up to run r28 the double-width rule on the trunks was taken
+off at global route, where the router kept disabling it net by net and starting its iterations again while
+overflow was left. Since run r30 M6 and M7 keep all their tracks in the global router's capacity
+(flow/layers.tcl), and the rule stays on the trunk nets through global and detailed routing
+(flow/trunk_rule.tcl); the repair sessions take it off while they repair and set it again before they route.
 
 Crossings
 ~~~~~~~~~

@@ -282,35 +282,10 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
-# TRUNK RULE
-# Nets of the three trees that reach no register or macro (the OCC outputs, the root gates' inputs and
-# the tree's upper levels) get double width and spacing on M6 and M7, where the router takes clock trunks.
-# The rule is set after repair because the repairer stops on clock nets that carry one.
+# TRUNK RULE (flow/trunk_rule.tcl)
+source flow/trunk_rule.tcl
 create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
-set rule [$block findNonDefaultRule clock_trunk]
-set trunks 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
-    continue
-  }
-  set sinks 0
-  set loads 0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    incr loads
-    set master [[$iterm getInst] getMaster]
-    if {[$master isBlock] || ([$master isSequential] && ![string match ICG* [$master getName]])} {
-      incr sinks
-    }
-  }
-  if {$loads && !$sinks && [llength [$net getBTerms]] == 0} {
-    $net setNonDefaultRule $rule
-    incr trunks
-  }
-}
-puts "trunk nets on the double rule: $trunks"
+trunk_rule_apply
 
 # REPORTS
 estimate_parasitics -placement

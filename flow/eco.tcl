@@ -19,6 +19,8 @@ set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
+source flow/trunk_rule.tcl
+trunk_rule_clear
 set_routing_layers -signal M2-M7 -clock M6-M7
 source flow/layers.tcl
 # New and changed nets get the placement estimate, every other net keeps its extracted parasitics: the estimate
@@ -282,6 +284,7 @@ puts "eco: $swapped cells changed flavour only, $moved new, resized or moved, wi
 # detours: r18 to r20 read -199.2, -170.1 and -230.7 ps at SS on the packer's plan registers into beat_data
 # after three full reroutes of one placement, and r20's final route gave a select net of that mux (_049468_)
 # 73 fF of wire where r18's detailed route had 48 fF (runs/r20-eco-slew-hold.rst).
+trunk_rule_apply
 global_route -allow_congestion -congestion_iterations 8 -critical_nets_percentage 3 -verbose
 
 write_db $build/10_eco_edit.odb

@@ -6,19 +6,13 @@ read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layers {M5 M6}
 
-# TRUNK RULE
-# With the double rule on the trunks, the router ends each round of congestion iterations with overflow left in
-# the packer, takes the rule off one trunk net (lclk_tx first) and starts the round again, about 12 minutes a
-# round. The rule is taken off every clock net here, so the trunks keep M6 and M7 at single width.
-set block [ord::get_db_block]
-set dropped 0
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    $net setNonDefaultRule NULL
-    incr dropped
-  }
+# TRUNK RULE: kept on the trunk nets (flow/trunk_rule.tcl), which must carry it here.
+source flow/trunk_rule.tcl
+set kept [llength [lsearch -all -not [lmap net [trunk_nets] {$net getNonDefaultRule}] NULL]]
+if {$kept == 0} {
+  error "no trunk net carries the clock_trunk rule"
 }
-puts "trunk rule taken off $dropped nets"
+puts "trunk nets on the double rule: $kept"
 
 # LAYERS
 # Clock nets above the leaves take M6 and M7 only, the leaves route with the signals.

@@ -11,4 +11,9 @@
 set_global_routing_layer_adjustment M2 0.50
 set_global_routing_layer_adjustment M3 0.45
 set_global_routing_layer_adjustment M4 0.30
-set_global_routing_layer_adjustment M5-M7 0.15
+set_global_routing_layer_adjustment M5 0.15
+# M6 and M7 keep every track: the global route's overflow sat on them, over the east replay SRAM's eastern part,
+# where only M6 runs horizontally above the macro and the PHY stage's nets cross it (r26: 145 on M6 and 200 on
+# M7 of 424; r29: 453). On r29's tree an adjustment of 0 on M6 and M7 left no overflow, with M6 at 26% and M7 at
+# 14% of their capacity used, and also with the trunk rule on (flow/trunk_rule.tcl).
+set_global_routing_layer_adjustment M6-M7 0.0

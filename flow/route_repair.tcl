@@ -1,6 +1,8 @@
 set input 8_groute.odb
 set sdc constraints/func.sdc
 source flow/route_session.tcl
+source flow/trunk_rule.tcl
+trunk_rule_clear
 
 # REPAIR ON GLOBAL ROUTES
 # Setup and hold are repaired against the global routes' parasitics, and the design is then routed globally
@@ -16,6 +18,7 @@ check_placement -verbose
 # The repaired design is routed globally again in full. With the capacity of layers.tcl, the incremental
 # route's end stopped on r16's repair with GRT-0228 (an edge's usage read 65535 against a limit of 3300, a
 # count taken below zero), after 20 minutes of repair; the full route takes about 16 minutes.
+trunk_rule_apply
 global_route -allow_congestion -congestion_iterations 8 -verbose -congestion_report_file $::env(FLOW_REPORT)
 check_antennas -verbose
 write_db $build/8_repair.odb

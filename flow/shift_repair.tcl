@@ -1,6 +1,8 @@
 set input 8_repair.odb
 set sdc constraints/shift.sdc
 source flow/route_session.tcl
+source flow/trunk_rule.tcl
+trunk_rule_clear
 
 # REPAIR IN SHIFT MODE
 # Every earlier stage times the functional SDC, which holds scan_in, scan_en and test_mode constant. Sign-off
@@ -23,6 +25,7 @@ check_placement -verbose
 # The repaired design is routed globally again in full. With the capacity of layers.tcl, the incremental
 # route's end stopped on r16's repair with GRT-0228 (an edge's usage read 65535 against a limit of 3300, a
 # count taken below zero), after 20 minutes of repair; the full route takes about 16 minutes.
+trunk_rule_apply
 global_route -allow_congestion -congestion_iterations 8 -verbose -congestion_report_file $::env(FLOW_REPORT)
 write_db $build/8_shift.odb
 
