@@ -319,5 +319,27 @@ overflow and DRC come from stages that these runs did not reach yet.
      - not read
      - not measured
      - r28-eco-macro-guard.rst
+   * - r29
+     - 5c5b59b: the receive input register loads only on a valid beat (flow of 279c02b)
+     - synthesis to GDS by make signoff in a clean clone; sign-off cut off when the machine was replaced
+     - -98.7 SS extracted, partial sign-off (176 endpoints; fab_tx_data[55] to entry_data[1591])
+     - -4.25 SS extracted, partial
+     - not read
+     - 453 after global route
+     - 52 after four passes; the route repair's first attempt stopped with DRT-1231
+     - not read
+     - not measured
+     - r29-idle-gate-leaf-moves.rst
+   * - r30
+     - 5c5b59b (flow of f7be390: M6 and M7 keep every track, the trunk rule stays on)
+     - through the shift repair; cut off in the detailed route when the machine was replaced
+     - -144.8 SS after global route (estimate)
+     - not read
+     - not read
+     - 0 after global route, the rule kept on the trunks
+     - not reached
+     - not read
+     - not measured
+     - r30-m6-m7-trunk-rule.rst
 
 Other records: r03-ci-rehearsal.rst (the CI run from a clean clone, and each own check failing on a bad input).
