@@ -284,6 +284,9 @@ off at global route, where the router kept disabling it net by net and starting 
 overflow was left. Since run r30 M6 and M7 keep all their tracks in the global router's capacity
 (flow/layers.tcl), and the rule stays on the trunk nets through global and detailed routing
 (flow/trunk_rule.tcl); the repair sessions take it off while they repair and set it again before they route.
+Run r31's sign-off DRC found the double width against the kit's width rules on M6 and M7 (a width may not be an
+even multiple of the minimum, M6.W.3 and M7.W.3, and wide M6 may not bend, M6.AUX.3): since run r33 the rule
+is double spacing at the minimum width.
 
 Crossings
 ~~~~~~~~~

@@ -284,7 +284,10 @@ check_placement -verbose
 
 # TRUNK RULE (flow/trunk_rule.tcl)
 source flow/trunk_rule.tcl
-create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
+# Double spacing at the minimum width: r31's sign-off DRC found the double width against the deck on 509 M6
+# and 30 M7 shapes (M6.W.3, M7.W.3: a width may not be an even multiple of the minimum) and 88 bends of wide
+# M6 wire (M6.AUX.3), all on trunk routes; the layers' other widths are left to the router's default.
+create_ndr -name clock_trunk -spacing {M6:M7 *2}
 trunk_rule_apply
 
 # REPORTS

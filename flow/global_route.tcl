@@ -12,7 +12,7 @@ set kept [llength [lsearch -all -not [lmap net [trunk_nets] {$net getNonDefaultR
 if {$kept == 0} {
   error "no trunk net carries the clock_trunk rule"
 }
-puts "trunk nets on the double rule: $kept"
+puts "trunk nets on the double-spacing rule: $kept"
 
 # LAYERS
 # Clock nets above the leaves take M6 and M7 only, the leaves route with the signals.

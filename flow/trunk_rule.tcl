@@ -1,7 +1,8 @@
 # CLOCK TRUNK RULE (DR-10)
 # Nets of the three trees that reach no register or macro (the OCC outputs, the root gates' inputs and the tree's
-# upper levels) carry the rule clock_trunk, double width and spacing on M6 and M7, where the router takes clock
-# trunks. cts.tcl creates the rule and sets it after the tree's repair, because the repairer stops on clock
+# upper levels) carry the rule clock_trunk, double spacing on M6 and M7 at the minimum width (since r33; r31's
+# double width broke the deck's width rules M6.W.3 and M7.W.3), where the router takes clock trunks.
+# cts.tcl creates the rule and sets it after the tree's repair, because the repairer stops on clock
 # nets that carry one. Each later session that repairs takes the rule off first (trunk_rule_clear) and sets it
 # again before its global route (trunk_rule_apply), so that every global and detailed route sees it.
 # Up to r28 the global-route stage took the rule off for good: with M6 and M7 at an adjustment of 0.15 the
@@ -47,7 +48,7 @@ proc trunk_rule_apply {} {
   if {$count == 0} {
     error "trunk rule: no trunk net found"
   }
-  puts "trunk nets on the double rule: $count"
+  puts "trunk nets on the double-spacing rule: $count"
   return $count
 }
 
