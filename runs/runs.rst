@@ -341,5 +341,16 @@ overflow and DRC come from stages that these runs did not reach yet.
      - not read
      - not measured
      - r30-m6-m7-trunk-rule.rst
+   * - r31
+     - 5c5b59b (flow of f7be390, r30's)
+     - synthesis to GDS by make signoff in a clean clone; every sign-off check and the own scripts
+     - -119.0 SS extracted (207 endpoints: 134 fabric inputs, 70 transmit CRC); TT, FF and shift pass
+     - -4.41 SS extracted
+     - pass at every corner and mode (+0.2 ps at FF)
+     - 0 after global route and after the repair, trunk rule kept
+     - 589 after four passes, 95 after the ECO's, 0 after the route repair; sign-off: lvs passes, drc and routing fail on the trunk rule's double width
+     - 92,674 routed
+     - utilization 52.2%, SLVT 17.6%
+     - r31-first-full-pass.rst
 
 Other records: r03-ci-rehearsal.rst (the CI run from a clean clone, and each own check failing on a bad input).
