@@ -6,8 +6,7 @@
 # -171 ps on AXI inputs (two). eco_select.py chose, from one-corner sessions of eco_probe.tcl at every corner
 # and in every mode, the hold cells that setup-critical paths can lose while hold keeps its margin. This
 # session removes them, puts a delay cell in front of each hold miss, gives every load of a constant its own tie
-# cell, buffers the nets over the slew and capacitance limits, repairs setup at the slow corner by sizing and
-# buffering, swaps the threshold flavour of cells on the rest
+# cell, buffers the nets over the slew and capacitance limits, swaps the threshold flavour of cells on the rest
 # of the setup misses at the slow corner on extracted parasitics, lets only new and resized cells move, strips
 # the wires of every net whose pins changed and routes those nets globally around the kept wires. eco_route.tcl then hands
 # the whole database to the detailed router, which reroutes the stripped nets and goes on repairing the
@@ -138,19 +137,6 @@ puts "eco: $restored hold cells given their master back after repair_design"
 puts [format "eco: after the ties and repair_design, slow setup %.1f ps, %d endpoints below zero" \
   [worst_slack -max] [sta::endpoint_violation_count max]]
 
-# SETUP REPAIR WITH SIZING AND BUFFERING at the slow corner, ahead of the hold check below so that the buffers it
-# adds are checked too. r14 left this out because its resized cells' nets were routed again through congested
-# squares; since r18 the ECO's route takes every wire off and routes the whole level again, and since r30 the
-# global route ends without overflow, so a resized cell or a new buffer costs no detour that the rest of the
-# level does not already take. r31's ECO ended the threshold swaps at -106.4 ps on 138 endpoints, on paths
-# whose first cells drive long nets from small cells (u_tx_phy_out.crc_state[22], an SDFHx1, into 47.6 fF at a
-# slew of 528 ps after the repair on global routes). The kept hold cells stay as they are.
-set_dont_touch [get_cells -quiet {hold* eco_hold_*}]
-repair_timing -setup -setup_margin 5 -skip_gate_cloning -skip_buffer_removal -max_passes 20
-unset_dont_touch [get_cells -quiet {hold* eco_hold_*}]
-puts [format "eco: after sizing and buffering, slow setup %.1f ps, %d endpoints below zero" [worst_slack -max] \
-  [sta::endpoint_violation_count max]]
-
 # HOLD AFTER THE SLEW REPAIR: a buffer that repair_design puts on a long net takes off wire delay that the hold
 # probes counted. In r19 the port buffers' nets of fabric inputs were buffered so (wire17295 and others), and
 # sign-off found -5.0 ps at SS and -14.9 ps at FF on their entry registers, about 10 ps worse at FF than at SS
@@ -218,8 +204,10 @@ puts "eco: $slew_hold delay cells for hold below new buffers, $slew_hold_kept ke
 # whose nets were then routed again through the congested squares (one net's capacitance doubled, -449.6 ps at
 # SS), and turned kept HB4 hold cells into fast buffers (hold -25.2 ps at FF); runs/r14-timing-eco.rst. On r16's
 # database a further repair with upsizing and buffering after the swaps took the estimate from -146.5 to
-# -122.9 ps for 397 buffers and 648 larger cells, about 1,800 more nets to route again; since r32 that repair
-# runs above, before the hold check on new buffers, and these swaps follow it.
+# -122.9 ps for 397 buffers and 648 larger cells, about 1,800 more nets to route again, and is left out. r32 ran
+# that repair ahead of the hold check below new buffers on r31's detailed route (commit e5b6f37): the ECO's
+# estimate went from -124.2 to -98.5 ps at SS, but sign-off read -134.2 ps on 265 endpoints (7.26 ns) against
+# r31's -119.0 ps on 207 (4.41 ns), so it stays out (runs/r32-eco-sizing.rst).
 set_dont_touch [get_cells -quiet {hold* eco_hold_* eco_slew_hold_*}]
 repair_timing -setup -setup_margin 5 -sequence vt_swap -skip_buffering -skip_gate_cloning -skip_pin_swap \
   -skip_buffer_removal -max_passes 20
