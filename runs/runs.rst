@@ -352,5 +352,16 @@ overflow and DRC come from stages that these runs did not reach yet.
      - 92,674 routed
      - utilization 52.2%, SLVT 17.6%
      - r31-first-full-pass.rst
+   * - r32
+     - 5c5b59b, r31's detailed route; the ECO repairs setup by sizing and buffering (flow of e5b6f37)
+     - ECO, route repair, final, GDS; sign-off stopped after slack and electrical
+     - -134.2 SS extracted (265 endpoints, the transmit CRC first)
+     - -7.26 SS extracted
+     - pass at every corner and mode (+0.7 ps at FF)
+     - r31's (0)
+     - 93 after the ECO's four passes, 0 after the route repair
+     - not read
+     - not measured
+     - r32-eco-sizing.rst
 
 Other records: r03-ci-rehearsal.rst (the CI run from a clean clone, and each own check failing on a bad input).

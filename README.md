@@ -36,8 +36,9 @@ parasitics and the constraint checks pass; so do utilization (52.2%), SLVT share
 all 16 chains, macro power, and the OCC and four-state simulations.
 
 Runs after r31: r32 (commit e5b6f37: the ECO repairs setup by sizing and buffering before its hold check, on r31's
-detailed route) and r33 (commit c7e9ee1, the trunk rule at minimum width, from r31's placement). Their records
-are in runs/ where they ended.
+detailed route) read -134.2 ps at SS on 265 endpoints, worse than r31, and commit 0de6d00 takes that repair out
+again (runs/r32-eco-sizing.rst). r33 (commit c7e9ee1, the trunk rule at minimum width, from r31's placement)
+carries r32's ECO change, since it was started before r32's result.
 
 The RTL is frozen at commit 17dd748. Four changes since, each with its reason in its commit: 0a307fe and 5c5b59b
 (the receive input register's loads, for idle power), 4b3f2db and dd65e2b (the packer's select decode and select
