@@ -98,7 +98,13 @@ misses a target, and moderate otherwise.
        the root and inferred gates; the insertion is set by the gated branches' depth. Run r26 (the aclk gate held
        FIRM while the tree is built, so that it is not cloned): lclk skew 76, 58 and 49 ps at SS, TT and FF
        within 80, lclk's port skew 42.0 ps at SS within 44.4; insertion still over, lclk 591, 440 and 357 ps, rclk
-       401 ps and aclk 604 ps at SS (runs/r26-select-copies.rst): open
+       401 ps and aclk 604 ps at SS (runs/r26-select-copies.rst). Since run r30 M6 and M7 keep all their tracks
+       in the global route, and the rule stays on 773 trunk nets through global and detailed routing (r31: no
+       overflow; the router dropped it on 12 nets). r31's sign-off found the double width against the deck
+       (M6.W.3, M7.W.3, M6.AUX.3) and the router check (spacing on M6 and M7), all on trunk nets; since commit
+       c7e9ee1 the rule is double spacing at the minimum width (r33). r31: lclk skew 115, 100 and 93 ps at SS,
+       TT and FF (the leaf pads capped by setup slack left u_link_ctl.counter_add early), insertion lclk 582,
+       rclk 401 and aclk 560 ps at SS; clock slew passes (runs/r31-first-full-pass.rst): open
    * - DR-11
      - Adding the specified macro power to the Liberty power makes each register file draw 7.7 mW, and one thin M5
        strap across a column then takes a quarter of the IR budget.
@@ -116,7 +122,8 @@ misses a target, and moderate otherwise.
        worst still at a register file (``u_ebuf_ram_5``), within the 3% limit. Own M6 straps over the register
        files were tried in r11 and taken out, since they cut the outer columns off VDD (PSM-0069). Run r26: 2.15%
        (VDD) and 2.18% (VSS) at 137.6 mW; the IR run gives each replay SRAM 4.05 mW and each register file 6.20 to
-       6.21 mW, and scripts/macro_power.py passes
+       6.21 mW, and scripts/macro_power.py passes. Run r31: 2.18% (15.2 mV) at 137.5 mW, each replay SRAM
+       4.05 mW and each register file 6.20 mW, scripts/macro_power.py passes (runs/r31-first-full-pass.rst)
    * - DR-12
      - With ``test_mode`` as its test enable, the aclk gate passes every lclk pulse in capture while timing assumes
        1777.8 ps.
@@ -159,8 +166,11 @@ misses a target, and moderate otherwise.
        (runs/r16-routing-capacity.rst). The squares still overflow the global route (1,833 in all), and the
        packer's paths through them set the setup miss. Run r26 decodes the slot multiplexer's selects ahead of the
        plan register and holds each in four copies, one per 32-bit group of a slot: the global route's overflow
-       falls to 424 (r22: 1,899) and the packer's paths pass (runs/r26-select-copies.rst); the overflow is not yet
-       zero: open
+       falls to 424 (r22: 1,899) and the packer's paths pass (runs/r26-select-copies.rst). The 424 lay over the
+       east replay SRAM on M6 and M7; with M6 and M7 at their full track count in the global route (r30, r31) the
+       overflow is 0 after the global route and after the repair on global routes, and the four detailed-route
+       passes end at 589, the ECO's at 95 and the route repair at 0 (runs/r30-m6-m7-trunk-rule.rst,
+       runs/r31-first-full-pass.rst): closed for routing; the cell count stays open under DR-16
    * - DR-16
      - Port buffers at about 2,500 ports and hold padding on about 650 fabric inputs add about 5% to the cell count.
      - moderate
@@ -172,7 +182,9 @@ misses a target, and moderate otherwise.
        moves every delay cell more than 20 um from its loads to their centre after each hold repair (312 after the
        tree, 458 after the repair on global routes); setup after that stage is -53.1 ps at SS (r09: -142.8), on
        lclk-to-aclk paths into ``u_csr_axi`` rather than fabric inputs. Run r26: 80,188 cells synthesized and
-       93,755 routed, taps and port buffers included (r21: 96,170), against about 50,000 planned: open
+       93,755 routed, taps and port buffers included (r21: 96,170), against about 50,000 planned. Run r31:
+       79,565 synthesized and 92,674 routed; 4,274 hold cells after the repair stages, of which the ECO removed
+       36 and added 708 delay cells (runs/r31-first-full-pass.rst): open
    * - DR-17
      - The register file's pin ``rclk`` is its read clock and takes lclk, which makes it easy to wire to the block's
        rclk.
