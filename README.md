@@ -26,7 +26,8 @@ What misses on r31's layout:
 - lclk's port skew, 46.1 ps at SS against 44.4 (22 of 5,111 port registers), at every corner;
 - slew over 320 ps on 12 pins at SS and 20 at FF (r26: 54 and 37);
 - the own clock report: lclk's skew (115 ps at SS against 80) and insertion delay in every domain at SS;
-- record, on bookkeeping: runs/signoff.csv holds hold slack as -17.6 ps (r26), and r31 passes hold by 0.2 ps.
+- record, on bookkeeping: runs/signoff.csv held hold slack as -17.6 ps (r26), and r31 passes hold by 0.2 ps; the
+  file's slack figures are renewed since from r31's layout (`signoff run signoff/fpk.toml --only slack --record`).
 
 Since r26 (the full run before) hold passes at every corner in every mode, idle power passes (13.8% of full load,
 r26: 15.1%), the clock slew at TT passes (r26: 151 ps on aclk registers) and the global route has no overflow
