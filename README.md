@@ -8,38 +8,43 @@ holds configuration and error counters. The block is flat in ASAP7 with ten SRAM
 1.125 GHz at the SS corner (0.63 V, 100 C), with an on-chip clock controller on each fast clock and three modes
 (func, shift, capture).
 
-![Routed layout, run r31 (M2 to M7)](runs/r31-routed.png)
+![Routed layout, run r33 (M2 to M7)](runs/r33-routed.png)
 
 ## Status
 
-The design is not signed off. The latest full run is r31: `make signoff` in a clean clone at commit f7be390
-(RTL of 5c5b59b), synthesis to GDS in 1 h 56 min, then every check of `signoff run signoff/fpk.toml` and the own
-scripts (runs/r31-first-full-pass.rst). Its verdict is SIGNOFF FAIL, 22 checks passing. Every figure in this
-README is r31's, from the sign-off command's own extraction, unless another run is named.
+The design is not signed off. Two full runs stand behind the figures here:
 
-What misses on r31's layout:
-- setup at SS by 119.0 ps on 207 endpoints (4.41 ns in all); TT, FF and shift mode pass. 134 are fabric inputs
-  into the packer whose hold cells sit at the root of each port's fanout, 70 the transmit CRC;
-- DRC (M6.W.3, M7.W.3, M6.AUX.3) and the router check (spacing on M6 and M7, Rect_Only on M6), all on clock trunk
-  nets, from the trunk rule's double width; commit c7e9ee1 makes the rule double spacing at the minimum width
-  (run r33, below);
+- r31: `make signoff` in a clean clone at commit f7be390 (RTL of 5c5b59b), synthesis to GDS in 1 h 56 min, then
+  every check of `signoff run signoff/fpk.toml` and the own scripts (runs/r31-first-full-pass.rst). Verdict
+  SIGNOFF FAIL, 22 checks passing; failed routing, drc, slack and record, open clocks and electrical.
+- r33: the same from r31's placement at commit c7e9ee1, which makes the clock trunk rule double spacing at the
+  minimum width, since r31's DRC and router check failed on the double width (runs/r33-trunk-spacing-rule.rst).
+  Its sign-off was still running when this README was written: drc, lvs, equivalence, the function group,
+  placement, grid, power, corners, parasitics and macros pass, slack and electrical are read; routing, IR,
+  clocks, the constraint checks and the own scripts had not ended.
+
+Figures marked r33 are r33's; all others are r31's, from the sign-off command's own extraction. HEAD's flow is
+r33's without commit e5b6f37's ECO repair, which r32 showed to cost setup (runs/r32-eco-sizing.rst) and which
+commit 0de6d00 takes out again.
+
+What misses:
+- setup at SS by 87.0 ps on 200 endpoints, 4.39 ns in all (r33; r31: -119.0 ps on 207); TT, FF and shift mode
+  pass. 114 are fabric inputs into the packer and link control whose hold cells sit at the root of each port's
+  fanout, 81 the transmit CRC;
+- the router check on r31's layout (spacing on M6 and M7, Rect_Only on M6, all on trunk nets from the double
+  width); r33's routing check had not ended;
 - lclk's port skew, 46.1 ps at SS against 44.4 (22 of 5,111 port registers), at every corner;
-- slew over 320 ps on 12 pins at SS and 20 at FF (r26: 54 and 37);
-- the own clock report: lclk's skew (115 ps at SS against 80) and insertion delay in every domain at SS;
-- record, on bookkeeping: runs/signoff.csv held hold slack as -17.6 ps (r26), and r31 passes hold by 0.2 ps; the
-  file's slack figures are renewed since from r31's layout (`signoff run signoff/fpk.toml --only slack --record`).
+- slew over 320 ps on 6 pins at SS and 17 at FF (r33; r31: 12 and 20);
+- the own clock report: lclk's skew (115 ps at SS against 80) and insertion delay in every domain at SS.
 
-Since r26 (the full run before) hold passes at every corner in every mode, idle power passes (13.8% of full load,
-r26: 15.1%), the clock slew at TT passes (r26: 151 ps on aclk registers) and the global route has no overflow
-(r26: 424), with the trunk rule kept on 773 trunk nets. LVS, equivalence, the function group (design, bench,
-coverage, mutants, gatesim, size, rtl, structure, crossings), placement, macros, grid, power, IR (2.18%), corners,
-parasitics and the constraint checks pass; so do utilization (52.2%), SLVT share (17.6%), the scan shift through
-all 16 chains, macro power, and the OCC and four-state simulations.
-
-Runs after r31: r32 (commit e5b6f37: the ECO repairs setup by sizing and buffering before its hold check, on r31's
-detailed route) read -134.2 ps at SS on 265 endpoints, worse than r31, and commit 0de6d00 takes that repair out
-again (runs/r32-eco-sizing.rst). r33 (commit c7e9ee1, the trunk rule at minimum width, from r31's placement)
-carries r32's ECO change, since it was started before r32's result.
+Since r26 (the full run before) hold passes at every corner in every mode, DRC passes with the trunk rule on the
+routes (r33), idle power passes (13.8% of full load, r26: 15.1%), the clock slew at TT passes (r26: 151 ps on
+aclk registers) and the global route has no overflow (r26: 424), with the trunk rule kept on 773 trunk nets.
+LVS, equivalence, the function group (design, bench, coverage, mutants, gatesim, size, rtl, structure,
+crossings), placement, macros, grid, power, IR (2.18%), corners, parasitics and the constraint checks pass; so do
+utilization (52.2%), SLVT share (17.6%), the scan shift through all 16 chains, macro power, and the OCC and
+four-state simulations. runs/signoff.csv holds r31's slack figures (`signoff run signoff/fpk.toml --only slack
+--record` on r31's layout), so the record check compares against r31.
 
 The RTL is frozen at commit 17dd748. Four changes since, each with its reason in its commit: 0a307fe and 5c5b59b
 (the receive input register's loads, for idle power), 4b3f2db and dd65e2b (the packer's select decode and select
@@ -50,10 +55,10 @@ route repair (`make fix`), fill and GDS. The history of every run is in runs/run
 
 ## Targets
 
-| Target | Limit | Measured (r31 unless named) | Source | State |
+| Target | Limit | Measured (r31 unless r33 is named) | Source | State |
 | --- | --- | --- | --- | --- |
-| Setup, extracted, all modes and corners | 0 ps | func and capture -119.0 ps at SS (207 endpoints, 4.41 ns); TT +47.2, FF +110.0 ps; shift +223.7 ps at SS (r26: -103.3 ps on 176) | `signoff` slack | open |
-| Hold, extracted | 0 ps | pass: +21.6 / +13.7 / +0.2 ps at SS / TT / FF in every mode (r26: -17.6 ps at FF) | `signoff` slack | met |
+| Setup, extracted, all modes and corners | 0 ps | r33: func and capture -87.0 ps at SS (200 endpoints, 4.39 ns); TT +58.2, FF +115.8 ps; shift +224.5 ps at SS (r31: -119.0 ps on 207; r26: -103.3 ps on 176) | `signoff` slack | open |
+| Hold, extracted | 0 ps | r33: pass, +24.1 / +16.1 / +2.3 ps at SS / TT / FF, the last in shift mode (r31: +0.2 ps at FF; r26: -17.6 ps at FF) | `signoff` slack | met |
 | Recovery and removal | 0 ps | pass in every mode and corner | `signoff` slack | met |
 | Transmit throughput | 4.0 cycles per flit | 4.000 | bench run workload | met |
 | Receive throughput | 4.0 cycles per flit | 4.000 | bench run workload | met |
@@ -66,10 +71,10 @@ route repair (`make fix`), fill and GDS. The history of every run is in runs/run
 | Skew within a domain | 80 ps | lclk 115 / 100 / 93 ps at SS / TT / FF (r26: 76 / 58 / 49); rclk 49 / 42 / 41; aclk 14 / 13 / 13 | scripts/clock_report.tcl on extracted parasitics | open (lclk) |
 | Insertion delay | 350 ps lclk and rclk, 420 ps aclk | lclk 582 / 445 / 371 ps at SS / TT / FF; rclk 401 / 301 / 246; aclk 560 / 415 / 335 | scripts/clock_report.tcl | open (every domain at SS, lclk at TT and FF) |
 | Global-route overflow | none | 0 after the global route, with the trunk rule on 773 nets (r26: 424) | run r31, flow/global_route.tcl | met |
-| Detailed route | no violation | 0 after the route repair (95 after the ECO's four passes); sign-off's routing check: 701 spacing and Rect_Only markers on trunk nets | run r31, `signoff` routing | open |
+| Detailed route | no violation | r33: 0 after the route repair (58 after the ECO's four passes), sign-off's routing check not ended; r31: 0 after the route repair, routing check 701 spacing and Rect_Only markers on the double-width trunk nets | runs r31 and r33, `signoff` routing | open |
 | LVS | no open or short | pass | `signoff` lvs | met |
-| DRC | no marker beyond a stock block's | 627 markers in M6.W.3, M7.W.3 and M6.AUX.3 on trunk nets (r26: pass) | `signoff` drc | open |
-| Slew and load, port buffers | Liberty's and the SDC's limits, a buffer at every port | slew over 320 ps on 12 pins at SS and 20 at FF, worst 0.355 ns; capacitance and port buffers pass | `signoff` electrical | open |
+| DRC | no marker beyond a stock block's | r33: pass (r31: 627 markers in M6.W.3, M7.W.3 and M6.AUX.3 on the double-width trunk nets) | `signoff` drc | met |
+| Slew and load, port buffers | Liberty's and the SDC's limits, a buffer at every port | r33: slew over 320 ps on 6 pins at SS and 17 at FF, worst 0.348 ns (r31: 12 and 20); capacitance and port buffers pass | `signoff` electrical | open |
 | Function and logic on the final netlist | pass | design, bench, coverage, mutants, gatesim (22 items), size, equiv, rtl, structure, crossings pass | `signoff` | met |
 | Idle standard-cell power | at most 15% of full load | 13.8%: 11.02 mW idle against 79.75 mW at full load, TT (r26: 15.1%) | `signoff` power on the bench runs `idle` and `workload` | met |
 | Static IR drop | 3% per rail | 2.18% (15.2 mV) at 137.5 mW | `signoff` ir, fed at 24 + 24 bumps on 16 um pads | met |
@@ -85,21 +90,23 @@ route repair (`make fix`), fill and GDS. The history of every run is in runs/run
 
 Closed: the specification (doc/), the protocol models (`make model`), the RTL of every unit (frozen, above), the
 testbench with eleven runs that all pass, the constraints for the three modes, 16 scan chains that shift whole on
-the routed netlist, the flow stages from synthesis to GDS with the hand-off views (`make views`), and on r31's
-layout every target marked met in the table.
+the routed netlist, the flow stages from synthesis to GDS with the hand-off views (`make views`), and on r31's and
+r33's layouts every target marked met in the table.
 
 Open (each sign-off and own-check miss has its row in signoff/pending):
-- setup at SS, -119.0 ps. The fabric inputs' hold cells sit at the root of each port's fanout, where the tightest
+- setup at SS, -87.0 ps (r33). The fabric inputs' hold cells sit at the root of each port's fanout, where the tightest
   load's hold at FF (52.7 ps on entry_data[1846] for fab_tx_data[310]) keeps 405 ps of delay at SS in front of
   loads that have 106.7 ps of hold to spare; moving the padding onto the branches that need it is the next ECO
-  step, not yet written. The transmit CRC (-87.3 ps) starts at SDFHx1 outputs that fan out over the east strip;
+  step, not yet written. The transmit CRC (r33: -59.5 ps) starts at SDFHx1 outputs that fan out over the east strip;
   it cannot take a pipeline stage, since the transmit latency is at its bound of 8 cycles;
-- the trunk rule's DRC and routing markers, mended in commit c7e9ee1 (r33);
+- the router check on the trunk nets: r31's markers came from the double width, which commit c7e9ee1 replaced
+  (r33's DRC passes; its routing check had not ended);
 - lclk's skew and port skew: the leaf pads that clock_balance.tcl caps by setup slack (since 279c02b) left the
   u_link_ctl.counter_add leaf early, whose paths into u_csr_axi.counter miss setup on the tree;
 - insertion delay at SS in every domain, set by the gated branches' depth (port buffer, OCC, root gate, inferred
   gate and four to five tree levels);
-- slew over 320 ps on 12 pins at SS and 20 at FF, not traced;
+- slew over 320 ps on 6 pins at SS and 17 at FF (r33): in r31 a CRC XNOR's 77 um net and a 68-load scan-enable
+  buffer, which the ECO's slew repair left for reasons not traced;
 - without a check of their own: the cell count (92,674 routed against the planned 50,000), and the flow's repair
   stages on global routes, which time lclk into aclk with both corners in one session and pad paths that sign-off,
   one corner at a time, does not need padded (the ECO removes such padding where hold allows).
