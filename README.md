@@ -20,8 +20,8 @@ The design is not signed off. Two full runs stand behind the figures here:
 - r33: the same from r31's placement at commit c7e9ee1, which makes the clock trunk rule double spacing at the
   minimum width, since r31's DRC and router check failed on the double width (runs/r33-trunk-spacing-rule.rst).
   Its sign-off was still running when this README was written: drc, lvs, equivalence, the function group,
-  placement, grid, power, corners, parasitics and macros pass, slack and electrical are read; routing, IR,
-  clocks, the constraint checks and the own scripts had not ended.
+  placement, grid, power, IR, corners, parasitics, macros and the constraint checks pass, slack, electrical and
+  clocks are read; the routing check and the own scripts had not ended.
 
 Figures marked r33 are r33's; all others are r31's, from the sign-off command's own extraction. HEAD's flow is
 r33's without commit e5b6f37's ECO repair, which r32 showed to cost setup (runs/r32-eco-sizing.rst) and which
@@ -33,7 +33,8 @@ What misses:
   fanout, 81 the transmit CRC;
 - the router check on r31's layout (spacing on M6 and M7, Rect_Only on M6, all on trunk nets from the double
   width); r33's routing check had not ended;
-- lclk's port skew, 46.1 ps at SS against 44.4 (22 of 5,111 port registers), at every corner;
+- lclk's port skew at SS, 44.56 ps against 44.44 on one of 5,111 port registers (r33; r31: 46.1 ps on 22, at
+  every corner);
 - slew over 320 ps on 6 pins at SS and 17 at FF (r33; r31: 12 and 20);
 - the own clock report: lclk's skew (115 ps at SS against 80) and insertion delay in every domain at SS.
 
@@ -78,7 +79,7 @@ route repair (`make fix`), fill and GDS. The history of every run is in runs/run
 | Function and logic on the final netlist | pass | design, bench, coverage, mutants, gatesim (22 items), size, equiv, rtl, structure, crossings pass | `signoff` | met |
 | Idle standard-cell power | at most 15% of full load | 13.8%: 11.02 mW idle against 79.75 mW at full load, TT (r26: 15.1%) | `signoff` power on the bench runs `idle` and `workload` | met |
 | Static IR drop | 3% per rail | 2.18% (15.2 mV) at 137.5 mW | `signoff` ir, fed at 24 + 24 bumps on 16 um pads | met |
-| Clock quality at the ports | port registers within 5% of the period of the mean arrival, clock slew 60 ps | lclk port skew 46.1 / 45.8 / 46.5 ps at SS / TT / FF against 44.4 (u_tx_packer.entry_data[1334]); clock slew passes (r26: 151 ps at TT) | `signoff` clocks | open |
+| Clock quality at the ports | port registers within 5% of the period of the mean arrival, clock slew 60 ps | r33: lclk port skew 44.56 ps at SS against 44.44 on one port register (u_link_ctl.short_wake), TT and FF pass (r31: 46.1 / 45.8 / 46.5 ps); clock slew passes (r26: 151 ps at TT) | `signoff` clocks | open |
 | Constraints | no easier than the specification, nothing unconstrained, every exception with a reason | pass | `signoff` sdc, constrained, exceptions | met |
 | Macro power in the IR run | 4 mW per replay SRAM, 1.5 mW per register file | 4.05 mW per replay SRAM, 6.20 to 6.21 mW per register file | scripts/macro_power.py | met |
 | OCC pulses and aclk | exactly the programmed full-width pulses | pass, 11 captures | scripts/occ_sim.sh | met |
