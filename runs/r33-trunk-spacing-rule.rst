@@ -41,6 +41,10 @@ Sign-off (the checks that had ended when this record was written):
                         (r31: +0.2 at FF)
    electrical           slew over 320 ps on 6 pins at SS and 17 at FF (r31: 12 and 20); worst 0.348 ns
                         at SS (_084269_/Y), 0.333 ns at FF (u_rx_front.crc_state[8]/SE)
+   clocks               lclk port skew 44.56 ps at SS against 44.44 on one port register
+                        (u_link_ctl.short_wake, early), TT and FF pass (r31: 46.1 ps on 22); clock slew passes
+   ir                   VDD 2.14% (15.0 mV), VSS 2.18%
+   sdc, constrained, exceptions: pass
    lvs, equiv, gatesim, bench, design, coverage, mutants, crossings, size, structure, rtl, placement,
    grid, power, corners, parasitics, macros: pass
 
