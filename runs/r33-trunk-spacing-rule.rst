@@ -30,11 +30,14 @@ was written at 16:10, beside r31's sign-off and r32.
    ECO route, four passes               28,654, 2,650, 1,506, 58   29,050, 2,653, 1,506, 95
    route repair                         one attempt, 0             one attempt, 0
 
-Sign-off (the checks that had ended when this record was written):
+Sign-off: SIGNOFF FAIL, 24 checks passing; failed slack and record, open clocks and electrical. The slack
+check also failed three hold rows of its checkout's signoff/pending under which nothing fails any more (removed
+since), and record compared against r26's hold and power figures (power 137.42 against 140.24 mW).
 
 .. code-block:: text
 
    drc                  pass (r31: 627 markers on trunk nets)
+   routing              pass (r31: 701 markers on trunk nets)
    setup/func, capture  SS   -87.0 ps on 200 endpoints, 4.39 ns in all (r31: -119.0 ps on 207, 4.41 ns);
                         TT +58.2, FF +115.8 ps
    hold, every mode     pass: +24.1 ps SS, +16.1 TT, +4.2 FF in func and capture, +2.3 FF in shift

@@ -19,9 +19,9 @@ The design is not signed off. Two full runs stand behind the figures here:
   SIGNOFF FAIL, 22 checks passing; failed routing, drc, slack and record, open clocks and electrical.
 - r33: the same from r31's placement at commit c7e9ee1, which makes the clock trunk rule double spacing at the
   minimum width, since r31's DRC and router check failed on the double width (runs/r33-trunk-spacing-rule.rst).
-  Its sign-off was still running when this README was written: drc, lvs, equivalence, the function group,
-  placement, grid, power, IR, corners, parasitics, macros and the constraint checks pass, slack, electrical and
-  clocks are read; the routing check and the own scripts had not ended.
+  Verdict SIGNOFF FAIL, 24 checks passing; failed slack (setup at SS, and three hold rows that its checkout's
+  pending list still held, since removed) and record (hold and power against r26's figures); open clocks and
+  electrical. DRC, the routing check and LVS pass. The own scripts had not ended when this README was written.
 
 Figures marked r33 are r33's; all others are r31's, from the sign-off command's own extraction. HEAD's flow is
 r33's without commit e5b6f37's ECO repair, which r32 showed to cost setup (runs/r32-eco-sizing.rst) and which
@@ -31,8 +31,6 @@ What misses:
 - setup at SS by 87.0 ps on 200 endpoints, 4.39 ns in all (r33; r31: -119.0 ps on 207); TT, FF and shift mode
   pass. 114 are fabric inputs into the packer and link control whose hold cells sit at the root of each port's
   fanout, 81 the transmit CRC;
-- the router check on r31's layout (spacing on M6 and M7, Rect_Only on M6, all on trunk nets from the double
-  width); r33's routing check had not ended;
 - lclk's port skew at SS, 44.56 ps against 44.44 on one of 5,111 port registers (r33; r31: 46.1 ps on 22, at
   every corner);
 - slew over 320 ps on 6 pins at SS and 17 at FF (r33; r31: 12 and 20);
@@ -72,7 +70,7 @@ route repair (`make fix`), fill and GDS. The history of every run is in runs/run
 | Skew within a domain | 80 ps | lclk 115 / 100 / 93 ps at SS / TT / FF (r26: 76 / 58 / 49); rclk 49 / 42 / 41; aclk 14 / 13 / 13 | scripts/clock_report.tcl on extracted parasitics | open (lclk) |
 | Insertion delay | 350 ps lclk and rclk, 420 ps aclk | lclk 582 / 445 / 371 ps at SS / TT / FF; rclk 401 / 301 / 246; aclk 560 / 415 / 335 | scripts/clock_report.tcl | open (every domain at SS, lclk at TT and FF) |
 | Global-route overflow | none | 0 after the global route, with the trunk rule on 773 nets (r26: 424) | run r31, flow/global_route.tcl | met |
-| Detailed route | no violation | r33: 0 after the route repair (58 after the ECO's four passes), sign-off's routing check not ended; r31: 0 after the route repair, routing check 701 spacing and Rect_Only markers on the double-width trunk nets | runs r31 and r33, `signoff` routing | open |
+| Detailed route | no violation | r33: 0 after the route repair (58 after the ECO's four passes), sign-off's routing check passes (r31: 701 spacing and Rect_Only markers on the double-width trunk nets) | run r33, `signoff` routing | met |
 | LVS | no open or short | pass | `signoff` lvs | met |
 | DRC | no marker beyond a stock block's | r33: pass (r31: 627 markers in M6.W.3, M7.W.3 and M6.AUX.3 on the double-width trunk nets) | `signoff` drc | met |
 | Slew and load, port buffers | Liberty's and the SDC's limits, a buffer at every port | r33: slew over 320 ps on 6 pins at SS and 17 at FF, worst 0.348 ns (r31: 12 and 20); capacitance and port buffers pass | `signoff` electrical | open |
@@ -100,8 +98,6 @@ Open (each sign-off and own-check miss has its row in signoff/pending):
   loads that have 106.7 ps of hold to spare; moving the padding onto the branches that need it is the next ECO
   step, not yet written. The transmit CRC (r33: -59.5 ps) starts at SDFHx1 outputs that fan out over the east strip;
   it cannot take a pipeline stage, since the transmit latency is at its bound of 8 cycles;
-- the router check on the trunk nets: r31's markers came from the double width, which commit c7e9ee1 replaced
-  (r33's DRC passes; its routing check had not ended);
 - lclk's skew and port skew: the leaf pads that clock_balance.tcl caps by setup slack (since 279c02b) left the
   u_link_ctl.counter_add leaf early, whose paths into u_csr_axi.counter miss setup on the tree;
 - insertion delay at SS in every domain, set by the gated branches' depth (port buffer, OCC, root gate, inferred
