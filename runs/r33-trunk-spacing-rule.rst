@@ -51,6 +51,17 @@ since), and record compared against r26's hold and power figures (power 137.42 a
    lvs, equiv, gatesim, bench, design, coverage, mutants, crossings, size, structure, rtl, placement,
    grid, power, corners, parasitics, macros: pass
 
+Own scripts on the routed layout and signoff's parasitics:
+
+.. code-block:: text
+
+   clock_lclk  skew 106 / 92 / 85 ps at SS / TT / FF (limit 80), insertion 572 / 436 / 363 ps (350)
+   clock_rclk  skew 48 / 38 / 37 ps, insertion 398 / 295 / 241 ps (350)
+   clock_aclk  skew 13 / 11 / 10 ps, insertion 557 / 413 / 333 ps (420)
+   utilization 52.1%, aspect 1.500; SLVT 17.5% of 92,598 cells
+   idle power  13.8%: 11.001 mW idle against 79.690 mW at full load, TT
+   scan shift  16 chains, 15,125 flops; OCC 11 captures; four-state 0 of 920 unknown; macro power passes
+
 Setup at SS by endpoint group (sta.tsv of func/SS):
 
 .. code-block:: text

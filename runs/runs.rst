@@ -365,14 +365,14 @@ overflow and DRC come from stages that these runs did not reach yet.
      - r32-eco-sizing.rst
    * - r33
      - 5c5b59b, r31's placement; the trunk rule at double spacing and minimum width (flow of c7e9ee1)
-     - tree to GDS by make signoff in a clean clone; every sign-off check (the own scripts had not ended when recorded)
+     - tree to GDS by make signoff in a clean clone; every sign-off check and the own scripts
      - -87.0 SS extracted (200 endpoints: 71 fabric data inputs, 81 transmit CRC)
      - -4.39 SS extracted
      - pass at every corner and mode (+2.3 ps at FF in shift)
      - 0 after global route, trunk rule kept
      - 95 after four passes, 58 after the ECO's, 0 after the route repair; sign-off: drc, routing and lvs pass
-     - not read
-     - not measured
+     - 92,598 routed
+     - utilization 52.1%, SLVT 17.5%
      - r33-trunk-spacing-rule.rst
 
 Other records: r03-ci-rehearsal.rst (the CI run from a clean clone, and each own check failing on a bad input).

@@ -21,7 +21,7 @@ The design is not signed off. Two full runs stand behind the figures here:
   minimum width, since r31's DRC and router check failed on the double width (runs/r33-trunk-spacing-rule.rst).
   Verdict SIGNOFF FAIL, 24 checks passing; failed slack (setup at SS, and three hold rows that its checkout's
   pending list still held, since removed) and record (hold and power against r26's figures); open clocks and
-  electrical. DRC, the routing check and LVS pass. The own scripts had not ended when this README was written.
+  electrical. DRC, the routing check and LVS pass; of the own scripts only the clock report misses.
 
 Figures marked r33 are r33's; all others are r31's, from the sign-off command's own extraction. HEAD's flow is
 r33's without commit e5b6f37's ECO repair, which r32 showed to cost setup (runs/r32-eco-sizing.rst) and which
@@ -34,7 +34,7 @@ What misses:
 - lclk's port skew at SS, 44.56 ps against 44.44 on one of 5,111 port registers (r33; r31: 46.1 ps on 22, at
   every corner);
 - slew over 320 ps on 6 pins at SS and 17 at FF (r33; r31: 12 and 20);
-- the own clock report: lclk's skew (115 ps at SS against 80) and insertion delay in every domain at SS.
+- the own clock report: lclk's skew (r33: 106 ps at SS against 80) and insertion delay in every domain at SS.
 
 Since r26 (the full run before) hold passes at every corner in every mode, DRC passes with the trunk rule on the
 routes (r33), idle power passes (13.8% of full load, r26: 15.1%), the clock slew at TT passes (r26: 151 ps on
@@ -63,19 +63,19 @@ route repair (`make fix`), fill and GDS. The history of every run is in runs/run
 | Receive throughput | 4.0 cycles per flit | 4.000 | bench run workload | met |
 | Header latency, fabric to PHY | 8 cycles | 8 | bench run latency | met |
 | Receive latency, PHY to fabric | 13 cycles | 10 | bench run latency | met |
-| Cells as placed | about 50,000 | 92,674 routed with taps and port buffers (79,565 synthesized; r26: 93,755) | `signoff` size and placement | open |
-| Utilization | 54% | 52.2% routed (cells and macros over the core) | scripts/utilization.py | met |
+| Cells as placed | about 50,000 | r33: 92,598 routed with taps and port buffers (79,565 synthesized; r26: 93,755) | `signoff` size and placement | open |
+| Utilization | 54% | r33: 52.1% routed (cells and macros over the core; r31: 52.2%) | scripts/utilization.py | met |
 | Core aspect (height / width) | about 1.5 | 1.500 (core 168.48 x 252.72 um, die 172.80 x 257.04 um) | scripts/utilization.py | met |
-| SLVT share | at most 28% of cells | 17.6% of 92,674 cells | scripts/slvt_share.py | met |
-| Skew within a domain | 80 ps | lclk 115 / 100 / 93 ps at SS / TT / FF (r26: 76 / 58 / 49); rclk 49 / 42 / 41; aclk 14 / 13 / 13 | scripts/clock_report.tcl on extracted parasitics | open (lclk) |
-| Insertion delay | 350 ps lclk and rclk, 420 ps aclk | lclk 582 / 445 / 371 ps at SS / TT / FF; rclk 401 / 301 / 246; aclk 560 / 415 / 335 | scripts/clock_report.tcl | open (every domain at SS, lclk at TT and FF) |
+| SLVT share | at most 28% of cells | r33: 17.5% of 92,598 cells (r31: 17.6%) | scripts/slvt_share.py | met |
+| Skew within a domain | 80 ps | r33: lclk 106 / 92 / 85 ps at SS / TT / FF (r31: 115 / 100 / 93; r26: 76 / 58 / 49); rclk 48 / 38 / 37; aclk 13 / 11 / 10 | scripts/clock_report.tcl on extracted parasitics | open (lclk) |
+| Insertion delay | 350 ps lclk and rclk, 420 ps aclk | r33: lclk 572 / 436 / 363 ps at SS / TT / FF; rclk 398 / 295 / 241; aclk 557 / 413 / 333 (r31: lclk 582 / 445 / 371) | scripts/clock_report.tcl | open (every domain at SS, lclk at TT and FF) |
 | Global-route overflow | none | 0 after the global route, with the trunk rule on 773 nets (r26: 424) | run r31, flow/global_route.tcl | met |
 | Detailed route | no violation | r33: 0 after the route repair (58 after the ECO's four passes), sign-off's routing check passes (r31: 701 spacing and Rect_Only markers on the double-width trunk nets) | run r33, `signoff` routing | met |
 | LVS | no open or short | pass | `signoff` lvs | met |
 | DRC | no marker beyond a stock block's | r33: pass (r31: 627 markers in M6.W.3, M7.W.3 and M6.AUX.3 on the double-width trunk nets) | `signoff` drc | met |
 | Slew and load, port buffers | Liberty's and the SDC's limits, a buffer at every port | r33: slew over 320 ps on 6 pins at SS and 17 at FF, worst 0.348 ns (r31: 12 and 20); capacitance and port buffers pass | `signoff` electrical | open |
 | Function and logic on the final netlist | pass | design, bench, coverage, mutants, gatesim (22 items), size, equiv, rtl, structure, crossings pass | `signoff` | met |
-| Idle standard-cell power | at most 15% of full load | 13.8%: 11.02 mW idle against 79.75 mW at full load, TT (r26: 15.1%) | `signoff` power on the bench runs `idle` and `workload` | met |
+| Idle standard-cell power | at most 15% of full load | r33: 13.8%: 11.00 mW idle against 79.69 mW at full load, TT (r31: 13.8%; r26: 15.1%) | `signoff` power on the bench runs `idle` and `workload` | met |
 | Static IR drop | 3% per rail | 2.18% (15.2 mV) at 137.5 mW | `signoff` ir, fed at 24 + 24 bumps on 16 um pads | met |
 | Clock quality at the ports | port registers within 5% of the period of the mean arrival, clock slew 60 ps | r33: lclk port skew 44.56 ps at SS against 44.44 on one port register (u_link_ctl.short_wake), TT and FF pass (r31: 46.1 / 45.8 / 46.5 ps); clock slew passes (r26: 151 ps at TT) | `signoff` clocks | open |
 | Constraints | no easier than the specification, nothing unconstrained, every exception with a reason | pass | `signoff` sdc, constrained, exceptions | met |
