@@ -102,9 +102,10 @@ misses a target, and moderate otherwise.
        in the global route, and the rule stays on 773 trunk nets through global and detailed routing (r31: no
        overflow; the router dropped it on 12 nets). r31's sign-off found the double width against the deck
        (M6.W.3, M7.W.3, M6.AUX.3) and the router check (spacing on M6 and M7), all on trunk nets; since commit
-       c7e9ee1 the rule is double spacing at the minimum width (r33). r31: lclk skew 115, 100 and 93 ps at SS,
-       TT and FF (the leaf pads capped by setup slack left u_link_ctl.counter_add early), insertion lclk 582,
-       rclk 401 and aclk 560 ps at SS; clock slew passes (runs/r31-first-full-pass.rst): open
+       c7e9ee1 the rule is double spacing at the minimum width, and r33's DRC and routing check pass with it on
+       the trunks. r33: lclk skew 106, 92 and 85 ps at SS, TT and FF (r31: 115, 100, 93; the leaf pads capped by
+       setup slack leave setup-critical leaves early), insertion lclk 572, rclk 398 and aclk 557 ps at SS; clock
+       slew passes (runs/r31-first-full-pass.rst, runs/r33-trunk-spacing-rule.rst): open (skew and insertion)
    * - DR-11
      - Adding the specified macro power to the Liberty power makes each register file draw 7.7 mW, and one thin M5
        strap across a column then takes a quarter of the IR budget.
