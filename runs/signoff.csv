@@ -14,11 +14,11 @@ fpk,core_area_um2,42578.3
 fpk,die_area_um2,44416.5
 fpk,excepted_endpoints,464
 fpk,exceptions,25
-fpk,hold_slack_ns,0.000168
+fpk,hold_slack_ns,0.002341
 fpk,max_delays_ns,10.8889
 fpk,period_ns,0.8889
-fpk,power_mw,140.244
-fpk,setup_slack_ns,-0.119042
+fpk,power_mw,137.417
+fpk,setup_slack_ns,-0.087003
 fpk,synth_cells,80188
 fpk,timed_endpoints,98061
 fpk,wire_length_um,1.28605e+06

@@ -42,8 +42,8 @@ aclk registers) and the global route has no overflow (r26: 424), with the trunk 
 LVS, equivalence, the function group (design, bench, coverage, mutants, gatesim, size, rtl, structure,
 crossings), placement, macros, grid, power, IR (2.18%), corners, parasitics and the constraint checks pass; so do
 utilization (52.2%), SLVT share (17.6%), the scan shift through all 16 chains, macro power, and the OCC and
-four-state simulations. runs/signoff.csv holds r31's slack figures (`signoff run signoff/fpk.toml --only slack
---record` on r31's layout), so the record check compares against r31.
+four-state simulations. runs/signoff.csv holds r33's slack and power figures (`signoff run signoff/fpk.toml --only
+power,slack --record` on r33's layout), so the record check compares against r33.
 
 The RTL is frozen at commit 17dd748. Four changes since, each with its reason in its commit: 0a307fe and 5c5b59b
 (the receive input register's loads, for idle power), 4b3f2db and dd65e2b (the packer's select decode and select
