@@ -33,6 +33,7 @@ module link_ctl
   input  logic                        tx_idle,
   input  logic                        replay_idle,
   input  logic                        rx_idle,
+  input  logic                        rx_waiting,
   input  logic                        fab_tx_valid,
   output logic                        link_active,
   output logic                        standby,
@@ -173,7 +174,7 @@ module link_ctl
   logic                        nak_seen;
   logic [3:0][CREDIT_BITS-1:0] sent_credit;
   logic [SEQ_BITS-1:0]         sent_ack;
-  logic [15:0]                 refresh_count;    // cycles left until a refresh is owed
+  logic [15:0]                 refresh_count;    // cycles since the last header
   logic                        refresh_due;
   link_control_t               lc_value;
 
@@ -208,18 +209,15 @@ module link_ctl
   end
 
   // REFRESH TIMER
-  // Both timers here count down from their register value, so the end of a count is a zero test.
+  // This timer and the idle count below count up and are compared with their registers, so a configuration write
+  // applies to a count that is running.
   always_ff @(posedge clock) begin
     if (reset || lc_sent) begin
-      refresh_count <= lc_refresh_cycles;
+      refresh_count <= 16'd1;
       refresh_due <= 1'b0;
     end else begin
-      if (refresh_count != '0) begin
-        refresh_count <= refresh_count - 16'd1;
-      end
-      if (refresh_count == 16'd1) begin
-        refresh_due <= 1'b1;
-      end
+      refresh_count <= refresh_count + {15'd0, refresh_count != '1};
+      refresh_due <= refresh_count >= lc_refresh_cycles;
     end
   end
 
@@ -242,7 +240,7 @@ module link_ctl
 
   // IDLE DETECTION
   logic        idle;
-  logic [15:0] idle_count;                    // idle cycles left before standby
+  logic [15:0] idle_count;                    // consecutive idle cycles, this one included
   logic        idle_enough;
 
   // fab_tx_valid is the only late input here, so it joins the other terms last and quiet is kept as a net.
@@ -255,6 +253,8 @@ module link_ctl
                & rx_idle
                & credit_idle
                & !lc_owed
+               & !update_owed
+               & !refresh_due
                & !lc_sent
                & fab_credit_sampled == '0
                & !status_waiting
@@ -266,18 +266,16 @@ module link_ctl
                & !timeout_event;
   assign idle = quiet & !fab_tx_valid;
 
-  assign idle_enough = idle_count[15:1] == '0;
+  assign idle_enough = idle_count >= standby_idle_cycles;
 
-  // The counter is written on every cycle, holding at zero by an explicit write, so that synthesis infers no clock
-  // gate for it: a gate's enable would carry the late fab_tx_valid to a clock-gating check that sits on the
-  // ungated tree, ahead of the registers that the port budget is measured from.
+  // The counter is written on every cycle, also when it holds at its maximum, so that synthesis infers no clock
+  // gate for it. A gate's enable would carry the late fab_tx_valid to a clock-gating check that sits on the ungated
+  // tree, ahead of the registers that the port budget is measured from.
   always_ff @(posedge clock) begin
     if (reset || mode != ACTIVE || !idle) begin
-      idle_count <= standby_idle_cycles;
-    end else if (idle_count != '0) begin
-      idle_count <= idle_count - 16'd1;
+      idle_count <= 16'd1;
     end else begin
-      idle_count <= '0;
+      idle_count <= idle_count + {15'd0, idle_count != '1};
     end
   end
 
@@ -298,8 +296,13 @@ module link_ctl
   // fab_tx_ready can still be high in the drain cycle, so idle is checked once more there and a request in
   // that cycle aborts the entry. On exit the clock enables rise one cycle before link_active.
   logic wake;
+  logic rx_clock_open;
 
-  assign wake = fab_tx_valid | fab_credit_sampled != '0 | status_waiting | lc_owed;
+  // A flit in the elastic buffer opens the receive branch in the same cycle, without waiting for the wake, so
+  // that receive latency is the same in standby as in the active link.
+  assign rx_clock_enable = rx_clock_open | rx_waiting;
+
+  assign wake = fab_tx_valid | fab_credit_sampled != '0 | status_waiting | rx_waiting | lc_owed;
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -309,7 +312,7 @@ module link_ctl
       standby <= 1'b0;
       tx_clock_enable <= 1'b1;
       replay_clock_enable <= 1'b1;
-      rx_clock_enable <= 1'b1;
+      rx_clock_open <= 1'b1;
     end else begin
       if (long_wake_cause) begin
         short_wake <= 1'b0;
@@ -327,7 +330,7 @@ module link_ctl
             standby <= 1'b1;
             tx_clock_enable <= 1'b0;
             replay_clock_enable <= 1'b0;
-            rx_clock_enable <= 1'b0;
+            rx_clock_open <= 1'b0;
           end else begin
             mode <= ACTIVE;
             link_active <= 1'b1;
@@ -340,7 +343,7 @@ module link_ctl
             standby <= 1'b0;
             tx_clock_enable <= 1'b1;
             replay_clock_enable <= 1'b1;
-            rx_clock_enable <= 1'b1;
+            rx_clock_open <= 1'b1;
           end
         end
         default: begin

@@ -10,6 +10,7 @@ module rx_ebuf
   input  logic         commit,
   output logic         full,
   input  logic         read_clock,
+  input  logic         read_clock_free,
   input  logic         read_reset,
   input  logic         read,
   input  logic [1:0]   read_beat,
@@ -81,8 +82,10 @@ module rx_ebuf
     end
   end
 
+  // The write pointer is synchronized on the free clock, so that a flit received in standby opens the gated read
+  // clock as soon as it is seen.
   sync_cell #(.WIDTH(POINTER_BITS)) u_write_pointer_sync (
-    .clock (read_clock),
+    .clock (read_clock_free),
     .d     (write_gray),
     .q     (write_gray_seen)
   );

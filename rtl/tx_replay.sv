@@ -151,7 +151,7 @@ module tx_replay
   logic [1:0]          flit_beat;
   logic [5:0]          flit_row;
   logic                read_done;        // last cycle read the current beat
-  logic                after_control;    // the last flit issued was link control
+  logic                after_control;    // the last flit on the output was link control
   logic [SEQ_BITS-1:0] read_seq;         // next flit to replay
 
   logic         staged_load;
@@ -175,9 +175,15 @@ module tx_replay
   assign more_flits = replay_active & read_seq != next_seq;
 
   // At most one link-control flit goes between two replayed flits, so a steady stream of credit updates
-  // cannot stall the replay.
+  // cannot stall the replay. Once the last replayed flit is issued, owed link control is sent here only while
+  // the 64-flit limit holds payload back. Otherwise the output goes back to the packer, whose next payload
+  // flit carries the header in slot 0.
+  logic payload_blocked;
+
+  assign payload_blocked = unacked[6];
   assign do_restart = decide & replay_pending;
-  assign do_control = decide & !replay_pending & lc_owed & !(after_control & more_flits);
+  assign do_control = decide & !replay_pending & lc_owed & !(after_control & more_flits)
+                    & (more_flits | payload_blocked);
   assign do_replay = decide & !replay_pending & !do_control & more_flits;
   assign do_finish = decide & !replay_pending & !do_control & !more_flits;
   assign restart_replays = do_restart & replay_from != next_seq;
@@ -219,8 +225,10 @@ module tx_replay
       read_done <= read;
       if (do_control) begin
         after_control <= 1'b1;
-      end else if (do_replay || do_restart) begin
+      end else if (do_replay) begin
         after_control <= 1'b0;
+      end else if (pass_transfer && beat_index == 2'd0 && !pass_drop) begin
+        after_control <= beat_control;
       end
       if (do_restart) begin
         read_seq <= replay_from;
@@ -355,23 +363,23 @@ module tx_replay
   assign unacked_next = apply_valid ? apply_unacked + 7'(pass_start) : unacked_started;
 
   // REPLAY TIMER
-  // The timer counts down from REPLAY_TIMEOUT, so expiry is a zero test and not a 16-bit compare.
+  // The timer counts up and is compared with REPLAY_TIMEOUT, so a new value applies to a count that is running.
   logic [15:0] timer;
-  logic        timer_zero;
+  logic        timer_due;
   logic        expired;
 
-  assign expired = timer_zero & unacked != '0;
+  assign expired = timer_due & unacked != '0;
 
   always_ff @(posedge clock) begin
     if (reset) begin
-      timer <= '0;
-      timer_zero <= 1'b0;
+      timer <= 16'd1;
+      timer_due <= 1'b0;
     end else if (unacked == '0 || ack_advance || restart_replays || expired) begin
-      timer <= replay_timeout;
-      timer_zero <= 1'b0;
+      timer <= 16'd1;
+      timer_due <= 1'b0;
     end else begin
-      timer <= timer - 16'd1;
-      timer_zero <= timer == 16'd1;
+      timer <= timer + {15'd0, timer != '1};
+      timer_due <= timer >= replay_timeout;
     end
   end
 
