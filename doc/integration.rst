@@ -47,8 +47,8 @@ gives, and then the master's own tree.
 
 - ``aclk_out`` is high for 444.4 ps and low for 1333.3 ps. The master's flops must meet their minimum pulse width at
   444.4 ps.
-- It keeps running at 562.5 MHz while ``lrst_n`` is held. One period may be longer when the reset ends, and none is
-  ever shorter.
+- It keeps running at 562.5 MHz while a link reset is held. One period may be longer when a link reset ends, and
+  none is ever shorter.
 - It stops when ``lclk`` stops.
 - In shift it carries ``scan_clk``, and in capture it pulses with its phase. The master's registers see those
   clocks in test.
@@ -62,8 +62,9 @@ alone is in the interface specification, section "Resets".
 
 - At power-up, hold all three low with ``lclk`` and ``rclk`` running. They may be released in any order.
   ``fab_link_up`` rises once both link resets are out.
-- Each synchronizer needs its clock. A reset takes effect on the second edge of the destination clock after it is
-  asserted and ends on the fourth (or fifth) edge after it is released.
+- Each synchronizer needs its clock. Its output changes on the second edge of the destination clock after a reset is
+  asserted, and the registers and ports take their reset values on the third. The reset ends on the fourth (or fifth)
+  edge after it is released.
 - ``rclk`` must run while a link reset is held, for at least two rclk edges, and for four rclk edges after it ends.
   Otherwise the receive logic keeps its old state and ``fab_link_up`` can rise over it. A PHY that stops ``rclk``
   when the link is down must start it again before the link reset ends.

@@ -331,9 +331,9 @@ Ports
 Fabric ports
 ------------
 
-``fab_tx_ready`` is a register. With ``free`` the number of free window entries at the start of a cycle, it is high
-in the next cycle when the link is active and either ``free`` >= 2, or ``free`` = 1 and no message is taken in this
-cycle. The link is active out of reset and outside standby.
+``fab_tx_ready`` is a register. The candidate window has six entries. With ``free`` the number of free entries at the
+start of a cycle, ``fab_tx_ready`` is high in the next cycle when the link is active and either ``free`` >= 2, or
+``free`` = 1 and no message is taken in this cycle. The link is active out of reset and outside standby.
 
 The fabric sends a message of class c only when it holds a credit of class c. It gains one credit for every cycle in
 which ``fab_tx_credit[c]`` is high, and it starts from zero credits whenever ``fab_link_up`` rises. The block does not
@@ -374,7 +374,7 @@ Flit format
    * - 242 to 249
      - CRC, bits 7:0 in byte 242
    * - 250 to 255
-     - Zero (FEC space)
+     - FEC space. Sent as zero and ignored on receive, since the PHY fills them
 
 Slot bit i is bit (i mod 8) of slot byte (i / 8). Slots 3, 7 and 11 straddle two beats (slot 3 is bytes 50 to 65).
 
@@ -439,6 +439,8 @@ its data slots, counted across the flit boundary and skipping slot 0 of the next
 Packing rules
 -------------
 
+- For these rules a flit starts when the packer plans its beat 0. A flit that is planned during a replay, or before
+  it but has not entered the CRC stage when the replay starts, is sent after the replay.
 - Slot 0 carries the link-control header when link control is owed at the start of the flit. Otherwise it carries a
   message header or is empty.
 - A header with data is placed only when no data quarter is pending, so slot 0 never holds a header with data while
@@ -452,7 +454,8 @@ Packing rules
   eligible entry or a pending quarter. Once started it completes its four beats, with empty slots where nothing is
   ready.
 - A control flit has type 1, sequence 0, the link-control header in slot 0 and every other slot empty. It is sent when
-  link control is owed and no payload flit can start.
+  link control is owed and no payload flit can start. A control flit planned while a replay holds payload back is
+  sent after the replay if link control is still owed then, and is dropped otherwise.
 - A header is on ``phy_tx_data`` at most 8 lclk cycles after its fabric handshake, when the link is active, no older
   message or pending quarter waits, payload is allowed and ``phy_tx_ready`` is high.
 
@@ -469,13 +472,18 @@ Sequence numbers and replay
   acknowledges every flit before A. An ack outside that range is ignored with its NAK bit.
 - With the NAK bit set, the ack is applied first and a replay then runs from A through the newest flit. A NAK whose
   A equals the next sequence number replays nothing.
+- A replay starts at the first flit boundary after its NAK or time-out is taken, and REPLAYS counts it then. A NAK
+  or time-out taken before that boundary joins the replay and is counted once. One taken after it restarts the
+  replay and counts again.
 - Every NAK received, taken or not, makes link control owed.
 - The replay timer counts lclk cycles while flits are unacknowledged and restarts when the ack advances or a replay
   starts. When it reaches ``REPLAY_TIMEOUT`` a replay runs from the oldest unacknowledged flit.
 - A replayed flit keeps its sequence number and payload, and its CRC is recomputed. A stored link-control header in
   slot 0 is replaced by the current one. A stored message header or empty slot 0 is sent unchanged, and link control
   owed meanwhile goes out in a control flit between replayed flits. At most one control flit goes between two
-  replayed flits, so steady credit returns cannot stall a replay.
+  replayed flits, also when a NAK restarts the replay, so steady credit returns cannot stall a replay.
+- After the last replayed flit, a control flit is sent only when no payload flit can start. Otherwise the owed link
+  control rides in slot 0 of the next payload flit.
 
 Receive
 ~~~~~~~
@@ -491,6 +499,8 @@ Receive
   Control flits never enter the elastic buffer.
 - Messages are delivered in flit order. A message split across flits is held by the unpacker, and the flit's buffer
   slot is freed once its four beats are read.
+- The first message of a received flit is on ``fab_rx_*`` at most 13 lclk cycles after the flit's last beat, when
+  every message of earlier flits has been taken and ``fab_rx_ready`` is high, in standby too.
 
 Credits
 ~~~~~~~
@@ -515,15 +525,21 @@ Standby
 -------
 
 The block is idle when ``fab_tx_valid`` is low, the window and transmit pipeline are empty, no flit is unacknowledged
-or being replayed, link control is not owed, no credit is waiting for ``fab_tx_credit``, the unpacker holds no message
-and the elastic buffer is empty, no received link-control header is in transfer or unprocessed, and
-``fab_rx_credit`` is zero.
+or being replayed, link control is neither owed nor about to become owed (a NAK request, a duplicate, a changed ack
+or total, a refresh that is due), no credit is waiting for ``fab_tx_credit``, the unpacker holds no message and the
+elastic buffer is empty, no received link-control header is in transfer or unprocessed, and ``fab_rx_credit`` is
+zero.
 
 - With ``STANDBY_ENABLE`` set, after ``STANDBY_IDLE`` consecutive idle cycles the link stops being active and
   ``fab_tx_ready`` falls in the next cycle. One cycle later idle is checked again, and if it still holds the block
   enters standby and gates its transmit, replay and receive clocks.
 - The block wakes on ``fab_tx_valid``, on any ``fab_rx_credit``, on a received link-control header and on owed link
   control (refresh or NAK). The clocks are enabled first and the link becomes active one cycle later.
+- A wake by the refresh timer, or by a received link-control header that brings no new ack, NAK or credit, is short.
+  The link stops being active as soon as the block is idle again, and standby is entered as above.
+- ``fab_tx_valid`` or ``fab_rx_credit`` during a short wake, or anything else that makes link control owed (a NAK
+  request, a duplicate, a new ack or credit), makes it an ordinary wake. ``STANDBY_IDLE`` consecutive idle cycles
+  then apply before the next entry.
 - Receive beats are taken in standby as at any other time, and no beat is lost.
 - ``fab_tx_credit`` is never high while the transmit clock is gated.
 
@@ -549,7 +565,7 @@ flop of the domain. Because the link layer spans both fast clock domains, ``lrst
    * - ``rrst_n``
      - Link layer in both domains
      - Fabric and PHY ports as for ``lrst_n``. Registers stay accessible and keep their values
-     - Sequence numbers and credit totals from 0
+     - Sequence numbers and credit totals from 0. One aclk period may be longer
    * - ``arst_n``
      - Register block
      - AXI ready and response valid outputs low. The link reads the reset values of the configuration, traffic
@@ -559,6 +575,7 @@ flop of the domain. Because the link layer spans both fast clock domains, ``lrst
 - A link reset loses every message taken from the fabric but not yet acknowledged, every message in the elastic
   buffer or the unpacker, and any credit not yet granted. A flit cut off on ``phy_tx_data`` is not completed. The
   link partner is reset with us.
+- Counter events of the last few cycles before a link reset may be lost.
 - ``fab_link_up`` is low from the edge on which the lclk link logic enters reset and rises once the link logic of
   both domains has left reset. Credits then start from zero on both sides.
 - A message on ``fab_rx_*`` when a link reset arrives is either taken before that edge or withdrawn whole.
@@ -661,8 +678,9 @@ The registers sit on AXI4-Lite with 32-bit data. Address bits 11:2 select a regi
   ``s_axi_bvalid`` waits, and ``s_axi_arready`` stays low while ``s_axi_rvalid`` waits. AW and W may arrive in either
   order or together.
 - A configuration write applies to the link no later than the cycle in which ``s_axi_bvalid`` rises.
-- ``STANDBY_ENABLE`` is checked when the idle count expires. Clearing it prevents the next entry and does not wake a
-  block that is already in standby.
+- ``STANDBY_ENABLE`` is checked in every idle cycle once the idle count has expired. Setting it on a block that has
+  been idle for longer than ``STANDBY_IDLE`` cycles therefore enters standby at once. Clearing it prevents the next
+  entry and does not wake a block that is already in standby.
 - STATUS and the counters follow the link with a delay of a few lclk cycles, longer for receive events, which cross
   from rclk first.
 
@@ -709,7 +727,8 @@ Requests that meet
      - Ignored, NAK bit included. The credit totals of the same header are still taken, and a NAK makes link control
        owed
    * - Time-out in the cycle the ack advances
-     - The ack restarts the timer and no replay starts
+     - The ack is applied and the timer restarts. TIMEOUTS counts the time-out, and a replay runs from the oldest
+       flit that the ack leaves unacknowledged, if any
    * - Time-out in the cycle a NAK is taken
      - One replay starts, from the NAK's sequence number. Whether TIMEOUTS counts it is free
    * - Time-out during a replay (PHY held not ready)
@@ -726,14 +745,15 @@ Requests that meet
      - Dropped as an overflow, opening a NAK episode
    * - ``phy_rx_first`` inside a flit
      - The cut-off flit counts as a CRC error and a new flit starts
-   * - ``fab_rx_credit`` in the cycle a link-control header is sent
+   * - ``fab_rx_credit`` in the cycle a link-control header is sent or the cycle before
      - The credit is counted and goes out in the next header
    * - Fabric handshake on the last cycle ``fab_tx_ready`` is high before standby
      - The message is taken, the second idle check fails and standby is not entered
    * - ``fab_tx_valid`` while ``fab_tx_ready`` is low during entry or in standby
      - The block wakes. The fabric holds the message until ``fab_tx_ready`` rises
-   * - Received link-control header with new credits as standby is entered
-     - Standby is not entered, or the block wakes. Every credit is granted once on ``fab_tx_credit``
+   * - Flit received as standby is entered
+     - Standby is not entered, or the block wakes. Its messages are delivered and every credit it brings is granted
+       once on ``fab_tx_credit``
    * - ``fab_rx_credit`` as standby is entered
      - Standby is not entered, or the block wakes. The credit goes out in the next header
    * - Receive beat in the cycle the receive clock is gated

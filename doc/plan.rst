@@ -327,8 +327,9 @@ resets it in both. ``lrst_n`` also resets ``csr_axi``, whose clock comes from lc
 alone, and its reset values let traffic run. ``fab_link_up`` is high only when both link resets are released. The
 outcome of each reset alone at the ports is given in the interface specification, section "Resets".
 
-Each synchronizer needs its destination clock. Assertion reaches the logic on the second destination edge after the
-input falls, and release on the fourth edge after it rises (the fifth if the input rises close to an edge).
+Each synchronizer needs its destination clock. Its output asserts on the second destination edge after the input
+falls, and the registers and ports take their reset values on the third. Release reaches the logic on the fourth edge
+after the input rises (the fifth if the input rises close to an edge).
 
 Sizes and margins
 -----------------
@@ -430,7 +431,9 @@ Receive pipeline and latency
 With up to one lclk cycle of phase at the crossing, a first message that lies in beat 0 is on ``fab_rx_*`` 10 or 11
 cycles after the flit's last beat. A first message with data needs beat 1 as well, since its fourth quarter ends in
 slot 4 or 5, and takes one more read cycle. The worst case is 12 cycles against the limit of 13, which holds only
-because the unpacker parses each beat as it is read rather than waiting for the whole flit.
+because the unpacker parses each beat as it is read rather than waiting for the whole flit. In standby the
+``lclk_rx`` branch opens in the cycle that a flit's write pointer reaches lclk, without waiting for the wake, so the
+bound holds there too.
 
 CRC arrangement
 ~~~~~~~~~~~~~~~
@@ -605,10 +608,15 @@ branch. While in standby the free lclk still runs ``link_ctl``, the aclk gate an
 the front end's input register so that the first beat is caught. The entry and wake rules are in the interface
 specification, section "Standby".
 
-Both the refresh timer and a link-control header from the partner wake the block, and it returns to standby only
-after ``STANDBY_IDLE`` more idle cycles. With ``LC_REFRESH`` and ``STANDBY_IDLE`` at their reset values (1024 and
-256), our own refresh keeps the clocks open for at least 256 cycles in every 1024, and the partner's refresh adds as
-many. The idle power ratio therefore depends on these two registers, and the idle run records the values it used.
+In an idle link both the refresh timer and the partner's refresh header wake the block. Such a wake brings no new
+ack, NAK or credit, and it is short. The block returns to standby as soon as it is idle again, about 8 cycles after a
+refresh wake with ``STANDBY_IDLE`` at 256. Because idle excludes link control that is about to become owed, a short
+wake cannot close the gates ahead of a refresh that is due or a NAK on its way. Traffic, a credit or new link control
+during the wake makes it an ordinary one, after which ``STANDBY_IDLE`` idle cycles apply.
+
+With ``LC_REFRESH`` at its reset value of 1024, our own refresh costs one control flit and a few cycles of open clocks
+in every 1024 cycles, and the partner's refresh about as much again. The idle power ratio therefore depends mainly on
+``LC_REFRESH``, and the idle run records the register values it used.
 
 Floorplan
 ---------
