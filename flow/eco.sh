@@ -23,9 +23,33 @@ for corner in slow typical fast; do
     wait $pid
   done
 done
-python3 flow/eco_select.py $build/eco $build/10_eco.remove $build/10_eco.hold $build/10_eco.select.rpt
+# Hold cells refused for hold get a second look: their endpoints are probed, and eco_select.py moves a cell's
+# delay onto the endpoints below it that need it, where their setup allows.
+mkdir -p $build/eco_loads
+rm -f $build/eco_loads/*.tsv
+python3 flow/eco_select.py $build/eco $build/10_eco.remove $build/10_eco.hold $build/10_eco.select.rpt \
+  --candidates $build/eco_loads/candidates.txt
+if [ -s $build/eco_loads/candidates.txt ]; then
+  for corner in slow typical fast; do
+    pids=()
+    for mode in func capture shift; do
+      ECO_CORNER=$corner ECO_MODE=$mode ECO_CANDIDATES=$build/eco_loads/candidates.txt \
+        ECO_OUT=$build/eco_loads/${corner}_$mode.loads.tsv FLOW_THREADS=1 \
+        openroad -no_init -no_splash -exit -threads 1 -log $build/eco_loads/${corner}_$mode.log flow/eco_loads.tcl \
+        > /dev/null &
+      pids+=($!)
+    done
+    for pid in "${pids[@]}"; do
+      wait $pid
+    done
+  done
+  python3 flow/eco_select.py $build/eco $build/10_eco.remove $build/10_eco.hold $build/10_eco.select.rpt \
+    --loads $build/eco_loads --pads $build/10_eco.pads
+else
+  : > $build/10_eco.pads
+fi
 
-ECO_LIST=$build/10_eco.remove ECO_HOLD=$build/10_eco.hold FLOW_THREADS=4 \
+ECO_LIST=$build/10_eco.remove ECO_HOLD=$build/10_eco.hold ECO_PADS=$build/10_eco.pads FLOW_THREADS=4 \
   openroad -no_init -no_splash -exit -threads 4 -log $build/10_eco.log flow/eco.tcl > /dev/null
 test -s $build/10_eco_edit.odb
 

@@ -4,8 +4,9 @@
 # estimate and the routed wires, so some hold cells now sit on paths that miss setup at the slow corner: r13's
 # sign-off found -197.8 ps on fabric inputs into the transmit packer's entry registers (three HB4 cells) and
 # -171 ps on AXI inputs (two). eco_select.py chose, from one-corner sessions of eco_probe.tcl at every corner
-# and in every mode, the hold cells that setup-critical paths can lose while hold keeps its margin. This
-# session removes them, puts a delay cell in front of each hold miss, gives every load of a constant its own tie
+# and in every mode, the hold cells that setup-critical paths can lose while hold keeps its margin, or once the
+# endpoints below them that need the delay get delay cells of their own. This session removes them, puts those
+# delay cells in, puts a delay cell in front of each hold miss, gives every load of a constant its own tie
 # cell, buffers the nets over the slew and capacitance limits, swaps the threshold flavour of cells on the rest
 # of the setup misses at the slow corner on extracted parasitics, lets only new and resized cells move, strips
 # the wires of every net whose pins changed and routes those nets globally around the kept wires. eco_route.tcl then hands
@@ -65,6 +66,29 @@ if {[llength $removed] > 0} {
 }
 puts "eco: removed [llength $removed] hold cells"
 
+# MOVED-DOWN HOLD: delay cells in front of the endpoints that eco_select.py found would miss hold once the shared
+# hold cells above them are gone. Their setup was checked there.
+set handle [open $::env(ECO_PADS)]
+set pads 0
+unset_dont_use HB2xp67_ASAP7_75t_R
+while {[gets $handle line] >= 0} {
+  lassign [split $line \t] name count
+  if {$name eq ""} continue
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1 || [get_full_name $pin] ne $name} {
+    error "eco: endpoint $name matches [llength $pin] pins"
+  }
+  dict set touched [get_full_name [get_nets -of_objects $pin]] 1
+  for {set n 0} {$n < $count} {incr n} {
+    insert_buffer -buffer_cell HB2xp67_ASAP7_75t_R -load_pins $pin -buffer_name eco_push_$pads \
+      -net_name eco_push_net_$pads
+    incr pads
+  }
+}
+close $handle
+set_dont_use HB2xp67_ASAP7_75t_R
+puts "eco: $pads delay cells moved down to endpoints"
+
 # HOLD: a delay cell in front of each endpoint that a one-corner session found below 10 ps (eco_select.py's
 # HOLD_LIST_PS; r13: the first flop of scan chain 15 in shift mode, -9.3 ps at SS). Up to r20 only endpoints
 # below zero were listed, and the full reroute moved hold at FF by up to 10 ps (runs/r20-eco-slew-hold.rst).
@@ -117,7 +141,7 @@ foreach port {TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L} {
 # while repair_design runs, as in place.tcl for scan_en.
 set hold_masters [dict create]
 foreach inst [$block getInsts] {
-  if {[string match hold* [$inst getName]] || [string match eco_hold_* [$inst getName]]} {
+  if {[regexp {^(hold|eco_hold_|eco_push_)} [$inst getName]]} {
     dict set hold_masters [$inst getName] [[$inst getMaster] getName]
   }
 }
@@ -208,10 +232,10 @@ puts "eco: $slew_hold delay cells for hold below new buffers, $slew_hold_kept ke
 # that repair ahead of the hold check below new buffers on r31's detailed route (commit e5b6f37): the ECO's
 # estimate went from -124.2 to -98.5 ps at SS, but sign-off read -134.2 ps on 265 endpoints (7.26 ns) against
 # r31's -119.0 ps on 207 (4.41 ns), so it stays out (runs/r32-eco-sizing.rst).
-set_dont_touch [get_cells -quiet {hold* eco_hold_* eco_slew_hold_*}]
+set_dont_touch [get_cells -quiet {hold* eco_hold_* eco_push_* eco_slew_hold_*}]
 repair_timing -setup -setup_margin 5 -sequence vt_swap -skip_buffering -skip_gate_cloning -skip_pin_swap \
   -skip_buffer_removal -max_passes 20
-unset_dont_touch [get_cells -quiet {hold* eco_hold_* eco_slew_hold_*}]
+unset_dont_touch [get_cells -quiet {hold* eco_hold_* eco_push_* eco_slew_hold_*}]
 puts [format "eco: after the threshold swaps, slow setup %.1f ps, %d endpoints below zero" [worst_slack -max] \
   [sta::endpoint_violation_count max]]
 

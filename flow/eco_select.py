@@ -26,8 +26,21 @@ Register and macro inputs differ there: rows marked "macro" in their second fiel
 eco_probe.tcl writes below 40 ps) are listed below MACRO_HOLD_LIST_PS. r26's sign-off found ten register-file
 data inputs up to 17.6 ps below hold at FF that the probes had read at 10 ps or more.
 
-usage: eco_select.py TABLE_DIR OUT_LIST OUT_HOLD OUT_REPORT
+A cell refused for hold can still go when its delay is moved down onto the endpoints that need it. With
+--candidates, the cells refused for hold are written there, and eco_loads.tcl then writes, one session per corner
+and mode, every endpoint below each of them with its hold slack through the cell and its own setup slack at the
+slow corner. With --loads and --pads, such a cell is removed when each endpoint below it whose hold would fall
+under HOLD_MARGIN_PS can take enough delay cells (PAD_CELL, at most MAX_PADS) to come back above it, counting
+PAD_HOLD_PS each at every corner, while its setup slack at the slow corner, less PAD_SETUP_PS for each, stays
+above PAD_SETUP_GUARD_PS. The setup slack is the endpoint's worst over every path, also the one through the
+removed cell, so the check is pessimistic. The endpoints and their delay cell counts go to OUT_PADS, and such an
+endpoint is left out of OUT_HOLD. On r31's database the tightest fast-corner hold below fab_tx_data[310]'s root
+hold cells was 52.7 ps (entry_data[1846]) while the loads that missed setup had 106.7 ps, so one shared cell
+held them all back.
+
+usage: eco_select.py TABLE_DIR OUT_LIST OUT_HOLD OUT_REPORT [--candidates OUT] [--loads DIR --pads OUT]
 """
+import argparse
 import math
 import sys
 from collections import Counter
@@ -42,6 +55,13 @@ MACRO_HOLD_LIST_PS = 30.0
 SLEW_LIMIT_PS = 288.0
 CORNERS = ("slow", "typical", "fast")
 MODES = ("func", "capture", "shift")
+# Delay cells for moved-down hold: HB2xp67's Liberty delay at 40 ps of input slew and 1.5 fF is 69 ps at SS and
+# 38 ps at FF. Hold counts less than that and setup more, for slew and wire.
+PAD_CELL = "HB2xp67_ASAP7_75t_R"
+PAD_HOLD_PS = {"slow": 55.0, "typical": 40.0, "fast": 28.0}
+PAD_SETUP_PS = 75.0
+PAD_SETUP_GUARD_PS = 20.0
+MAX_PADS = 3
 
 
 def number(text, where):
@@ -86,10 +106,75 @@ def load(path, ends, macro_pins):
     return rows
 
 
+def load_endpoints(folder, cells):
+    """Per hold cell, per endpoint: worst hold through the cell at each corner, setup at the slow corner, kind."""
+    found = {}
+    for corner in CORNERS:
+        for mode in MODES:
+            path = f"{folder}/{corner}_{mode}.loads.tsv"
+            try:
+                handle = open(path)
+            except OSError as error:
+                sys.exit(f"eco_select: {error}")
+            with handle:
+                for number_, line in enumerate(handle, 1):
+                    if line.startswith("#"):
+                        continue
+                    fields = line.rstrip("\n").split("\t")
+                    if len(fields) != 5:
+                        sys.exit(f"eco_select: {path}:{number_}: {len(fields)} fields, expected 5")
+                    cell, pin, hold_text, setup_text, kind = fields
+                    if kind not in ("reg", "macro", "port"):
+                        sys.exit(f"eco_select: {path}:{number_}: endpoint kind {kind!r}")
+                    if cell not in cells:
+                        sys.exit(f"eco_select: {path}:{number_}: {cell} is no candidate")
+                    hold = number(hold_text, path)
+                    if hold is None:
+                        sys.exit(f"eco_select: {path}:{number_}: endpoint without hold slack")
+                    entry = found.setdefault(cell, {}).setdefault(pin, {"hold": {}, "setup": math.inf, "kind": kind})
+                    entry["hold"][corner] = min(entry["hold"].get(corner, math.inf), hold)
+                    if corner == "slow" and mode in ("func", "capture"):
+                        setup = number(setup_text, path)
+                        if setup is not None:
+                            entry["setup"] = min(entry["setup"], setup)
+    missing = sorted(cells - set(found))
+    if missing:
+        sys.exit(f"eco_select: the load tables list no endpoint below {len(missing)} candidates, e.g. {missing[0]}")
+    return found
+
+
+def pads_for(endpoints, loss, pads):
+    """Delay cells that each endpoint needs once the cell goes, or None when some endpoint can't take them."""
+    wanted = {}
+    for pin, entry in endpoints.items():
+        count = pads.get(pin, 0)
+        while any(entry["hold"].get(c, math.inf) - loss[c] + count * PAD_HOLD_PS[c] < HOLD_MARGIN_PS
+                  for c in CORNERS):
+            count += 1
+        if count == pads.get(pin, 0):
+            continue
+        if count > MAX_PADS or entry["kind"] != "reg":
+            return None
+        if entry["setup"] - count * PAD_SETUP_PS < PAD_SETUP_GUARD_PS:
+            return None
+        wanted[pin] = count
+    return wanted
+
+
 def main():
-    if len(sys.argv) != 5:
-        sys.exit(__doc__)
-    folder, out_list, out_hold, out_report = sys.argv[1:]
+    parser = argparse.ArgumentParser(usage=__doc__)
+    parser.add_argument("folder")
+    parser.add_argument("out_list")
+    parser.add_argument("out_hold")
+    parser.add_argument("out_report")
+    parser.add_argument("--candidates")
+    parser.add_argument("--loads")
+    parser.add_argument("--pads")
+    arguments = parser.parse_args()
+    if (arguments.loads is None) != (arguments.pads is None):
+        sys.exit("eco_select: --loads and --pads go together")
+    folder, out_list, out_hold, out_report = (arguments.folder, arguments.out_list, arguments.out_hold,
+                                              arguments.out_report)
     ends = {}
     macro_pins = set()
     tables = {(c, m): load(f"{folder}/{c}_{m}.tsv", ends, macro_pins) for c in CORNERS for m in MODES}
@@ -151,6 +236,18 @@ def main():
             slewed.add(name)
 
     candidates = sorted((n for n in hold_cells if setup[n] < SETUP_LIMIT_PS), key=lambda n: (setup[n], n))
+    endpoints = {}
+    if arguments.loads is not None:
+        listed = set()
+        try:
+            with open(f"{arguments.loads}/candidates.txt") as handle:
+                listed = {line.strip() for line in handle if line.strip()}
+        except OSError as error:
+            sys.exit(f"eco_select: {error}")
+        endpoints = load_endpoints(arguments.loads, listed)
+    pads = {}
+    pushed = set()
+    refused_hold = []
     removed = set()
     loss = {}  # (removed cell, corner) -> delay of the removed cells on paths through it, its own included
     refused = Counter()
@@ -171,8 +268,16 @@ def main():
             for r in related:
                 if hold[(r, corner)] - loss[(r, corner)] - d < HOLD_MARGIN_PS:
                     ok = False
+        if not ok and name in endpoints:
+            loss_here = {c: delay[(name, c)] + sum(delay[(r, c)] for r in related) for c in CORNERS}
+            wanted = pads_for(endpoints[name], loss_here, pads)
+            if wanted is not None:
+                pads.update(wanted)
+                pushed.add(name)
+                ok = True
         if not ok:
             refused["hold"] += 1
+            refused_hold.append(name)
             continue
         removed.add(name)
         for corner in CORNERS:
@@ -185,7 +290,15 @@ def main():
         for name in sorted(removed):
             handle.write(name + "\n")
     misses = {pin: slack for pin, slack in ends.items()
-              if slack < (MACRO_HOLD_LIST_PS if pin in macro_pins else HOLD_LIST_PS)}
+              if slack < (MACRO_HOLD_LIST_PS if pin in macro_pins else HOLD_LIST_PS) and pin not in pads}
+    if arguments.candidates is not None:
+        with open(arguments.candidates, "w") as handle:
+            for name in sorted(refused_hold):
+                handle.write(name + "\n")
+    if arguments.pads is not None:
+        with open(arguments.pads, "w") as handle:
+            for pin, count in sorted(pads.items()):
+                handle.write(f"{pin}\t{count}\n")
     with open(out_hold, "w") as handle:
         for pin, slack in sorted(misses.items()):
             handle.write(f"{pin}\t{slack:.1f}\n")
@@ -194,6 +307,9 @@ def main():
         handle.write(f"hold cells {len(hold_cells)}\n")
         handle.write(f"candidates (slow setup below {SETUP_LIMIT_PS:g} ps) {len(candidates)}\n")
         handle.write(f"removed {len(removed)}\n")
+        if arguments.pads is not None:
+            handle.write(f"removed with their delay moved to the endpoints {len(pushed)}\n")
+            handle.write(f"endpoints given delay cells {len(pads)}, {sum(pads.values())} {PAD_CELL} in all\n")
         for reason, count in sorted(refused.items()):
             handle.write(f"kept ({reason}) {count}\n")
         for master, count in sorted(masters.items()):

@@ -136,3 +136,119 @@ def test_fails_on_a_damaged_table(tmp_path, table, damage, message):
     result, _, _ = run(tmp_path)
     assert result.returncode != 0
     assert message in result.stderr
+
+
+# MOVED-DOWN HOLD
+def write_loads(folder, rows, candidates=("hold_a", "hold_b")):
+    # rows: (cell, pin, hold_ps, setup_ps at the slow corner, kind), the same hold at every corner and mode
+    (folder / "candidates.txt").write_text("".join(f"{name}\n" for name in candidates))
+    for corner in CORNERS:
+        for mode in MODES:
+            lines = ["# cell\tendpoint\thold_ps\tsetup_ps\tkind"]
+            for cell, pin, hold, setup, kind in rows:
+                lines.append("\t".join([cell, pin, str(hold), str(setup) if corner == "slow" else "-", kind]))
+            (folder / f"{corner}_{mode}.loads.tsv").write_text("\n".join(lines) + "\n")
+
+
+def run_loads(folder, loads):
+    pads = folder / "pads.txt"
+    candidates = folder / "candidates.out"
+    result = subprocess.run([sys.executable, str(SCRIPT), str(folder), str(folder / "remove.txt"),
+                             str(folder / "hold.txt"), str(folder / "report.txt"), "--candidates", str(candidates),
+                             "--loads", str(loads), "--pads", str(pads)], capture_output=True, text=True)
+    removed = (folder / "remove.txt").read_text().split() if (folder / "remove.txt").exists() else None
+    return result, removed, pads
+
+
+def test_refused_cells_are_written_as_candidates(tmp_path):
+    write_tables(tmp_path, chain(50, 50))
+    out = tmp_path / "candidates.txt"
+    result = subprocess.run([sys.executable, str(SCRIPT), str(tmp_path), str(tmp_path / "remove.txt"),
+                             str(tmp_path / "hold.txt"), str(tmp_path / "report.txt"), "--candidates", str(out)],
+                            capture_output=True, text=True)
+    assert result.returncode == 0, result.stderr
+    assert out.read_text() == "hold_a\nhold_b\n"
+
+
+def test_delay_moves_down_to_the_endpoint_that_needs_it(tmp_path):
+    # hold_a alone (40 ps) leaves u_tight at 50 - 40 = 10 ps; one pad (28 ps at FF) brings it to 38 ps
+    write_tables(tmp_path, chain(50, 50))
+    loads = tmp_path / "loads"
+    loads.mkdir()
+    rows = [(cell, pin, hold, setup, "reg") for cell in ("hold_a", "hold_b")
+            for pin, hold, setup in (("u_late/D", 150, -50), ("u_tight/D", 50, 300))]
+    write_loads(loads, rows)
+    result, removed, pads = run_loads(tmp_path, loads)
+    assert result.returncode == 0, result.stderr
+    assert removed == ["hold_a", "hold_b"]
+    # both cells go: 50 - 80 = -30 ps needs two pads at FF (-30 + 56 = 26 ps)
+    assert pads.read_text() == "u_tight/D\t2\n"
+    assert "endpoints given delay cells 1, 2 HB2xp67_ASAP7_75t_R in all" in result.stdout
+
+
+def test_delay_stays_when_the_endpoint_has_no_setup_room(tmp_path):
+    write_tables(tmp_path, chain(50, 50))
+    loads = tmp_path / "loads"
+    loads.mkdir()
+    rows = [(cell, pin, hold, setup, "reg") for cell in ("hold_a", "hold_b")
+            for pin, hold, setup in (("u_late/D", 150, -50), ("u_tight/D", 50, 60))]
+    write_loads(loads, rows)
+    result, removed, pads = run_loads(tmp_path, loads)
+    assert result.returncode == 0, result.stderr
+    assert removed == []
+    assert pads.read_text() == ""
+
+
+def test_delay_stays_above_a_macro_input(tmp_path):
+    write_tables(tmp_path, chain(50, 50))
+    loads = tmp_path / "loads"
+    loads.mkdir()
+    rows = [(cell, "u_ram/wdata_in[0]", 50, 300, "macro") for cell in ("hold_a", "hold_b")]
+    write_loads(loads, rows)
+    result, removed, _ = run_loads(tmp_path, loads)
+    assert result.returncode == 0, result.stderr
+    assert removed == []
+
+
+def test_padded_endpoint_leaves_the_hold_list(tmp_path):
+    write_tables(tmp_path, chain(50, 50), ends=[("u_tight/D", 5.0)])
+    loads = tmp_path / "loads"
+    loads.mkdir()
+    rows = [(cell, "u_tight/D", 50, 300, "reg") for cell in ("hold_a", "hold_b")]
+    write_loads(loads, rows)
+    result, _, _ = run_loads(tmp_path, loads)
+    assert result.returncode == 0, result.stderr
+    assert (tmp_path / "hold.txt").read_text() == ""
+
+
+@pytest.mark.parametrize("damage, message", [("bad kind", "kind"), ("no candidate", "no candidate"),
+                                             ("short row", "fields"), ("empty", "no endpoint")])
+def test_fails_on_damaged_load_tables(tmp_path, damage, message):
+    write_tables(tmp_path, chain(50, 50))
+    loads = tmp_path / "loads"
+    loads.mkdir()
+    rows = [(cell, "u_tight/D", 50, 300, "reg") for cell in ("hold_a", "hold_b")]
+    if damage == "bad kind":
+        rows[0] = ("hold_a", "u_tight/D", 50, 300, "flop")
+    elif damage == "no candidate":
+        rows.append(("hold_z", "u_tight/D", 50, 300, "reg"))
+    elif damage == "empty":
+        rows = [rows[0]]
+    write_loads(loads, rows)
+    if damage == "short row":
+        table = loads / "fast_func.loads.tsv"
+        table.write_text(table.read_text() + "hold_a\tu_x/D\t1\n")
+    result, _, _ = run_loads(tmp_path, loads)
+    assert result.returncode != 0
+    assert message in result.stderr
+
+
+def test_fails_on_a_missing_load_table(tmp_path):
+    write_tables(tmp_path, chain(50, 50))
+    loads = tmp_path / "loads"
+    loads.mkdir()
+    write_loads(loads, [(cell, "u_tight/D", 50, 300, "reg") for cell in ("hold_a", "hold_b")])
+    (loads / "typical_shift.loads.tsv").unlink()
+    result, _, _ = run_loads(tmp_path, loads)
+    assert result.returncode != 0
+    assert "typical_shift.loads.tsv" in result.stderr
