@@ -9,20 +9,26 @@ export ECO_SPEF=$build/10_eco.spef
 openroad -no_init -no_splash -exit -threads 4 -log $build/10_eco.extract.log flow/eco_extract.tcl > /dev/null
 test -s $ECO_SPEF
 
+# One session per corner and mode, the three modes of a corner side by side.
+probe_sessions() {
+  local script=$1 folder=$2 suffix=$3 corner mode pid
+  for corner in slow typical fast; do
+    local pids=()
+    for mode in func capture shift; do
+      ECO_CORNER=$corner ECO_MODE=$mode ECO_OUT=$folder/${corner}_$mode$suffix FLOW_THREADS=1 \
+        openroad -no_init -no_splash -exit -threads 1 -log $folder/${corner}_$mode.log $script > /dev/null &
+      pids+=($!)
+    done
+    for pid in "${pids[@]}"; do
+      wait $pid
+    done
+  done
+}
+
 mkdir -p $build/eco
 rm -f $build/eco/*.tsv
-for corner in slow typical fast; do
-  pids=()
-  for mode in func capture shift; do
-    ECO_CORNER=$corner ECO_MODE=$mode ECO_OUT=$build/eco/${corner}_$mode.tsv FLOW_THREADS=1 \
-      openroad -no_init -no_splash -exit -threads 1 -log $build/eco/${corner}_$mode.log flow/eco_probe.tcl \
-      > /dev/null &
-    pids+=($!)
-  done
-  for pid in "${pids[@]}"; do
-    wait $pid
-  done
-done
+probe_sessions flow/eco_probe.tcl $build/eco .tsv
+
 # Hold cells refused for hold get a second look: their endpoints are probed, and eco_select.py moves a cell's
 # delay onto the endpoints below it that need it, where their setup allows.
 mkdir -p $build/eco_loads
@@ -30,19 +36,7 @@ rm -f $build/eco_loads/*.tsv
 python3 flow/eco_select.py $build/eco $build/10_eco.remove $build/10_eco.hold $build/10_eco.select.rpt \
   --candidates $build/eco_loads/candidates.txt
 if [ -s $build/eco_loads/candidates.txt ]; then
-  for corner in slow typical fast; do
-    pids=()
-    for mode in func capture shift; do
-      ECO_CORNER=$corner ECO_MODE=$mode ECO_CANDIDATES=$build/eco_loads/candidates.txt \
-        ECO_OUT=$build/eco_loads/${corner}_$mode.loads.tsv FLOW_THREADS=1 \
-        openroad -no_init -no_splash -exit -threads 1 -log $build/eco_loads/${corner}_$mode.log flow/eco_loads.tcl \
-        > /dev/null &
-      pids+=($!)
-    done
-    for pid in "${pids[@]}"; do
-      wait $pid
-    done
-  done
+  ECO_CANDIDATES=$build/eco_loads/candidates.txt probe_sessions flow/eco_loads.tcl $build/eco_loads .loads.tsv
   python3 flow/eco_select.py $build/eco $build/10_eco.remove $build/10_eco.hold $build/10_eco.select.rpt \
     --loads $build/eco_loads --pads $build/10_eco.pads
 else

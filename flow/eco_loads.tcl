@@ -2,14 +2,7 @@
 # eco_select.py could not remove for hold (ECO_CANDIDATES), writes every endpoint that its output reaches, with
 # the worst hold slack through the cell and, at the slow corner, the endpoint's own worst setup slack, in ps.
 # eco_select.py then weighs moving the cell's delay down onto the endpoints that need it.
-set input $::env(ECO_INPUT)
-set corners [list $::env(ECO_CORNER)]
-source flow/corners.tcl
-set mode $::env(ECO_MODE)
-read_spef $::env(ECO_SPEF)
-set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
-set_propagated_clock [all_clocks]
+source flow/eco_session.tcl
 
 set macro_pins [dict create]
 foreach inst [[ord::get_db_block] getInsts] {

@@ -6,14 +6,7 @@
 # also the driver of each buffer's input net, so that eco_select.py can follow buffer trees; at the slow corner
 # the worst slew at each buffer's loads; and every endpoint whose hold slack is below 10 ps (eco_select.py's
 # HOLD_LIST_PS).
-set input $::env(ECO_INPUT)
-set corners [list $::env(ECO_CORNER)]
-source flow/corners.tcl
-set mode $::env(ECO_MODE)
-read_spef $::env(ECO_SPEF)
-set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
-set_propagated_clock [all_clocks]
+source flow/eco_session.tcl
 
 set out [open $::env(ECO_OUT).new w]
 puts $out "# inst\tmaster\tsetup_ps\thold_ps\tin_min_rise_ps\tout_min_rise_ps\tin_min_fall_ps\tout_min_fall_ps\tdriver\tout_slew_ps"
