@@ -50,7 +50,8 @@
       "+test=latency",
       "+test=split",
       "+test=registers",
-      "+test=cases"
+      "+test=cases",
+      "+test=link_rules"
     ]
   },
   "spec": "doc/interface.rst",

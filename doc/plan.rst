@@ -429,9 +429,10 @@ Receive pipeline and latency
      - lclk
 
 With up to one lclk cycle of phase at the crossing, a first message that lies in beat 0 is on ``fab_rx_*`` 10 or 11
-cycles after the flit's last beat. A first message with data needs beat 1 as well, since its fourth quarter ends in
-slot 4 or 5, and takes one more read cycle. The worst case is 12 cycles against the limit of 13, which holds only
-because the unpacker parses each beat as it is read rather than waiting for the whole flit. In standby the
+cycles after the flit's last beat. A first message in a later beat, or with data that ends in a later beat, takes
+one more read cycle for each beat. A lone message in slots 11 to 14 (beat 3) therefore takes 13 cycles, exactly the
+limit, which holds only because the unpacker parses each beat as it is read rather than waiting for the whole flit.
+The bench run latency measures 13 at most over every slot, with the link active and in standby. In standby the
 ``lclk_rx`` branch opens in the cycle that a flit's write pointer reaches lclk, without waiting for the wake, so the
 bound holds there too.
 

@@ -12,6 +12,7 @@ module fpk_tb;
   localparam int      AXI_RESET_SETTLE = 12;
   localparam int      LATENCY_LIMIT = 8;
   localparam realtime WATCHDOG_NS = 25000.0;
+  localparam int      CONFIG_SLACK = 8;           // lclk cycles from s_axi_bvalid to a new setting in force
 
   // REGISTER MAP
   localparam logic [11:0] REG_ID = 12'h000;
@@ -35,6 +36,7 @@ module fpk_tb;
   real    lclk_period = 0.8889;
   real    rclk_scale = 1.0;
   string  test_name = "workload";
+  realtime watchdog_ns = WATCHDOG_NS;
   longint cycle = 0;
   int     errors = 0;
   bit     verbose = 1'b0;
@@ -181,6 +183,9 @@ module fpk_tb;
   bit       flit_first_whole [longint];   // the first message of a new flit lies wholly in it
   bit       receive_latency_check = 1'b0;
   int       receive_latency_max = 0;
+  int       receive_latency_last = -1;
+  int       injected_sequence [int];      // sequence number of the flit that carried an injected message
+  string    injected_label [int];         // slot and link state, for the failure message
 
   // Transmit fabric
   bit         traffic_enable = 1'b0;
@@ -247,6 +252,13 @@ module fpk_tb;
   longint              last_ready_low = 0;
   longint              last_other_beat = 0;     // last beat of a control or replayed flit
   longint              idle_slot_checks = 0;
+  longint              controls_since_payload = 0;  // control flits since the last payload flit
+  longint              last_control_start = -1;     // beat 0 of the newest control flit
+  longint              nak_taken_cycle = -1000;     // an in-range NAK delivered to phy_rx
+  longint              window_full_cycle = -1000;   // 64 flits unacknowledged, as far as phy_rx shows
+  longint              handover_faults = 0;
+  longint              handover_reported = 0;       // faults up to the last payload flit
+  longint              last_activity_cycle = 0;     // newest cycle with any port busy
   bit                  latency_check = 1'b0;
   int                  latency_max = 0;
 
@@ -555,6 +567,49 @@ module fpk_tb;
     end
   endtask
 
+  // CONTROL FLIT WHILE PAYLOAD COULD START
+  // A control flit may follow a payload flit, because it can be planned before a message arrives or while a
+  // replay holds payload back. A second one in a row is a fault when a message or quarter waited since before
+  // the first, with the PHY ready, no replay running or asked for and the replay window open all along.
+  task automatic check_control_handover();
+    longint   first_start;
+    message_t waiting;
+    bit       found;
+    if (controls_since_payload == 0) begin
+      return;
+    end
+    first_start = last_control_start;
+    if (last_ready_low >= first_start - 8 || nak_taken_cycle >= first_start - 24
+        || window_full_cycle >= first_start - 24) begin
+      return;
+    end
+    if (tx_last_was_replay && tx_last_payload + 8'd1 != tx_next_sequence) begin
+      return;
+    end
+    found = 1'b0;
+    for (int c = 0; c < CLASSES; c++) begin
+      if (tx_pending[c].size() > 0 && tx_pending[c][0].accept_cycle <= first_start - 6) begin
+        if (!found || tx_pending[c][0].accept_cycle < waiting.accept_cycle) begin
+          waiting = tx_pending[c][0];
+        end
+        found = 1'b1;
+      end
+    end
+    if (!found && parse_pending == 0) begin
+      return;
+    end
+    handover_faults++;
+    if (handover_faults == handover_reported + 1) begin
+      if (found) begin
+        fail($sformatf("control flits at cycles %0d and %0d while %s, accepted in cycle %0d, %s", first_start,
+                       tx_beat_cycle[0], describe(waiting), waiting.accept_cycle, "waited with payload allowed"));
+      end else begin
+        fail($sformatf("control flits at cycles %0d and %0d while %0d data quarters of flit %0d %s", first_start,
+                       tx_beat_cycle[0], parse_pending, tx_last_payload, "waited with payload allowed"));
+      end
+    end
+  endtask
+
   // FLIT SENT ON PHY_TX
   task automatic check_flit(input flit_t flit);
     logic [SLOT_BITS-1:0] slot;
@@ -593,6 +648,9 @@ module fpk_tb;
           fail($sformatf("control flit slot %0d is not empty", k));
         end
       end
+      check_control_handover();
+      controls_since_payload++;
+      last_control_start = tx_beat_cycle[0];
       return;
     end
 
@@ -611,6 +669,8 @@ module fpk_tb;
       new_flits++;
       tx_last_was_replay = 1'b0;
       tx_last_payload = flit_sequence;
+      controls_since_payload = 0;
+      handover_reported = handover_faults;
       return;
     end
 
@@ -621,6 +681,15 @@ module fpk_tb;
       return;
     end
     compare_replay(flit, tx_store[flit_sequence], flit_sequence);
+
+    // Control flits inside a replay
+    // A replay that had not reached the newest flit is still running, so this flit continues or restarts it.
+    if (tx_last_was_replay && tx_last_payload + 8'd1 != tx_next_sequence && controls_since_payload > 1) begin
+      fail($sformatf("%0d control flits between replayed flits %0d and %0d, at most one allowed",
+                     controls_since_payload, tx_last_payload, flit_sequence));
+    end
+    controls_since_payload = 0;
+    handover_reported = handover_faults;
     replayed_flits++;
     tx_replay_cycle[flit_sequence] = tx_beat_cycle[0];
     if (flit_sequence != tx_last_payload + 8'd1 || !tx_last_was_replay) begin
@@ -722,12 +791,20 @@ module fpk_tb;
       fail($sformatf("fab_rx delivered has_data %0d header %h, expected %s", fab_rx_has_data, fab_rx_header,
                      describe(expected)));
     end
+    if (injected_sequence.exists(expected.id)) begin
+      delivered_flit_lag = $realtime - channel.payload_delivered_time[injected_sequence[expected.id]];
+      if (receive_latency_check) begin
+        check_receive_latency(injected_label[expected.id]);
+      end
+      injected_sequence.delete(expected.id);
+      injected_label.delete(expected.id);
+    end
     if (message_flit.exists(expected.id)) begin
       if (message_flit[expected.id] != last_delivered_flit) begin
         delivered_flit_lag = $realtime - channel.payload_delivered_time[message_flit[expected.id] % 256];
         if (receive_latency_check && flit_first_whole.exists(message_flit[expected.id])
             && flit_first_whole[message_flit[expected.id]]) begin
-          check_receive_latency(message_flit[expected.id]);
+          check_receive_latency($sformatf("first message of flit %0d", message_flit[expected.id]));
         end
         if (verbose) begin
           $display("flit %0d delivered %0.3f ns after its last beat, cycle %0d", message_flit[expected.id], delivered_flit_lag, cycle);
@@ -738,17 +815,18 @@ module fpk_tb;
     end
   endtask
 
-  // The last beat is sampled one rclk period after the channel drives it, and the message was loaded one
-  // lclk period before this edge, so two periods come off the measured lag.
-  task automatic check_receive_latency(input longint flit_index);
+  // Counted from the edge that samples the last beat to the edge at which the fabric takes the message, as the
+  // transmit bound is counted between sampling edges. The channel drives the last beat one rclk period before
+  // it is sampled, so one period comes off the measured lag.
+  task automatic check_receive_latency(input string what);
     int latency;
-    latency = int'($ceil(delivered_flit_lag / lclk_period - 0.01)) - 2;
+    latency = int'($ceil(delivered_flit_lag / lclk_period - 0.01)) - 1;
+    receive_latency_last = latency;
     if (latency > receive_latency_max) begin
       receive_latency_max = latency;
     end
     if (latency > 13) begin
-      fail($sformatf("first message of flit %0d valid on fab_rx %0d cycles after its last beat, limit 13", flit_index,
-                     latency));
+      fail($sformatf("%s: valid on fab_rx %0d cycles after the flit's last beat, limit 13", what, latency));
     end
   endtask
 
@@ -865,10 +943,16 @@ module fpk_tb;
     while (channel.delivered_acks.size() > 0) begin
       logic [SEQ_BITS-1:0] ack;
       ack = channel.delivered_acks[0].ack;
+      if (channel.delivered_acks[0].nak && sequence_within(ack, tx_oldest, tx_next_sequence)) begin
+        nak_taken_cycle = cycle;
+      end
       void'(channel.delivered_acks.pop_front());
       if (sequence_within(ack, tx_oldest, tx_next_sequence)) begin
         tx_oldest = ack;
       end
+    end
+    if (SEQ_BITS'(tx_next_sequence - tx_oldest) >= REPLAY_FLITS) begin
+      window_full_cycle = cycle;
     end
     if (link_up && lrst_n && rrst_n && !link_resetting) begin
       for (int c = 0; c < CLASSES; c++) begin
@@ -906,6 +990,9 @@ module fpk_tb;
 
   task automatic main_edge();
     link_up = fab_link_up;
+    if (phy_tx_valid || phy_rx_valid || fab_tx_valid || fab_rx_valid || fab_tx_credit != 0 || fab_rx_credit != 0) begin
+      last_activity_cycle = cycle;
+    end
     link_events();
     monitor_transmit();
     fabric_receive();
@@ -922,6 +1009,8 @@ module fpk_tb;
   bit       axi_previous_r_waiting = 1'b0;
   logic [1:0]  axi_previous_bresp = '0;
   logic [33:0] axi_previous_read = '0;
+  bit          axi_previous_bvalid = 1'b0;
+  longint      write_response_cycle = 0;    // lclk cycle in which s_axi_bvalid was last seen rising
 
   always @(posedge aclk_out) begin
     if (verbose) begin
@@ -948,6 +1037,10 @@ module fpk_tb;
         fail("read response withdrawn or changed before rready");
       end
     end
+    if (s_axi_bvalid && !axi_previous_bvalid) begin
+      write_response_cycle = cycle;
+    end
+    axi_previous_bvalid = s_axi_bvalid;
     axi_previous_b_waiting = s_axi_bvalid && !s_axi_bready && lrst_n && arst_n;
     axi_previous_r_waiting = s_axi_rvalid && !s_axi_rready && lrst_n && arst_n;
     axi_previous_bresp = s_axi_bresp;
@@ -1254,6 +1347,9 @@ module fpk_tb;
       "fabric":    rclk_scale = 1.01;
       default:     rclk_scale = 1.0;
     endcase
+    if (test_name == "link_rules") begin
+      watchdog_ns = 2.0 * WATCHDOG_NS;
+    end
     $display("run %s, lclk %0.4f ns, rclk %0.4f ns", test_name, lclk_period, lclk_period * rclk_scale);
     fork
       begin
@@ -1273,7 +1369,7 @@ module fpk_tb;
         end
       end
       begin
-        #(WATCHDOG_NS);
+        #(watchdog_ns);
         fail("watchdog: the run did not finish");
         $display("BENCH FAIL: watchdog");
         $finish;
@@ -1292,6 +1388,7 @@ module fpk_tb;
       "split":     run_split();
       "registers": run_registers();
       "cases":     run_cases();
+      "link_rules": run_link_rules();
       default:     fail($sformatf("unknown run %s", test_name));
     endcase
 

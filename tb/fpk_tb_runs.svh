@@ -319,11 +319,77 @@
     end
     wait_settled(30, 1000);
     latency_check = 1'b0;
+    receive_lone_flits();
     receive_latency_check = 1'b0;
     $display("FIGURE tx_latency_max %0d", latency_max);
     $display("FIGURE rx_latency_max %0d", receive_latency_max);
     final_checks();
     expect_no_link_errors();
+  endtask
+
+  // A payload flit of the far side with one header-only message in the given slot and every other slot empty.
+  function automatic flit_t lone_message_flit(input logic [SEQ_BITS-1:0] flit_sequence, input int slot,
+                                              input message_t message);
+    flit_t                flit;
+    logic [SLOT_BITS-1:0] value;
+    flit = '0;
+    flit[FH_SEQ_LSB +: SEQ_BITS] = flit_sequence;
+    value = message.header;
+    value[MH_TAG_BITS-1:0] = {1'b0, message.traffic_class, SLOT_MESSAGE};
+    flit = set_slot(flit, slot, value);
+    return seal_flit(flit);
+  endfunction
+
+  // Lone message in each slot, with the link active and in standby
+  // The flits are injected with the sequence numbers that the receiver expects. Transmit sends no payload
+  // meanwhile, so its own numbers fall behind, and a link reset puts both sides back in step at the end.
+  task automatic receive_lone_flits();
+    int                  latencies [2][SLOTS];
+    logic [SEQ_BITS-1:0] receive_sequence;
+    string               states [2];
+    string               line;
+    states = '{"active", "standby"};
+    register_write(REG_STANDBY_IDLE, 32);
+    register_write(REG_LC_REFRESH, 32'hFFFF);
+    receive_sequence = tx_next_sequence;
+    for (int standby = 0; standby < 2; standby++) begin
+      register_write(REG_CONTROL, standby);
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        message_t message;
+        longint   delivered;
+        wait_settled(20, 2000);
+        if (standby == 1) begin
+          wait_standby_status(1000);
+        end
+        message = new_message(2'(slot), 1'b0);
+        rx_expect[message.traffic_class].push_back(message);
+        injected_sequence[message.id] = receive_sequence;
+        injected_label[message.id] = $sformatf("message in slot %0d of injected flit %0d, %s", slot, receive_sequence,
+                                               states[standby]);
+        receive_latency_last = -1;
+        delivered = delivered_count;
+        after_edge();
+        channel.inject(lone_message_flit(receive_sequence, slot, message));
+        receive_sequence++;
+        for (int waited = 0; waited < 200 && delivered_count == delivered; waited++) begin
+          after_edge();
+        end
+        if (delivered_count == delivered) begin
+          fail($sformatf("lone message in slot %0d of flit %0d not delivered, %s", slot, receive_sequence - 8'd1,
+                         states[standby]));
+        end
+        latencies[standby][slot] = receive_latency_last;
+      end
+    end
+    for (int standby = 0; standby < 2; standby++) begin
+      line = "";
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        line = {line, $sformatf(" %0d", latencies[standby][slot])};
+      end
+      $display("latency: lone message, %s, cycles from the last beat for slots 0 to 14:%s", states[standby], line);
+    end
+    pulse_link_reset(1'b1);
+    wait_advertised(200);
   endtask
 
   // SPLIT MESSAGES BEHIND A STALLED FABRIC
@@ -1351,4 +1417,356 @@
                        credits[0][12 * c +: 12]));
       end
     end
+  endtask
+
+  // LINK RULES
+  task automatic run_link_rules();
+    start_link();
+    register_write(REG_CONTROL, 0);
+    config_write_checks();
+    standby_wake_checks();
+    replay_restart_checks();
+    replay_handover_checks();
+    final_checks();
+  endtask
+
+  // One interval of a running count: LC_REFRESH from a link-control header to the next, REPLAY_TIMEOUT from a
+  // lost payload flit to its replay, STANDBY_IDLE from the last busy port cycle to the fall of fab_tx_ready.
+  // With offset >= 0 the register is rewritten from first_value to second_value that many cycles in, and
+  // write_offset gives the cycle of s_axi_bvalid in the same count.
+  task automatic config_round(input logic [11:0] address, input int first_value, input int offset,
+                              input int second_value, output longint interval, output longint write_offset);
+    longint              start;
+    longint              limit;
+    longint              marker;
+    logic [SEQ_BITS-1:0] lost;
+    interval = -1;
+    write_offset = -1;
+    register_write(address, first_value);
+    wait_settled(20, 4000);
+    after_edge();
+    limit = cycle + ((first_value > second_value) ? first_value : second_value) + 1000;
+
+    // Start of the count
+    case (address)
+      REG_LC_REFRESH: begin
+        // A returned credit makes link control owed, so its header opens the interval.
+        marker = control_headers;
+        credit_return[0]++;
+        while (control_headers == marker && cycle < limit) begin
+          after_edge();
+        end
+        start = last_header_cycle;
+        marker = control_headers;
+      end
+      REG_REPLAY_TIMEOUT: begin
+        lost = tx_next_sequence;
+        channel.add_rule(ACTION_DROP, MATCH_PAYLOAD, int'(lost), 0, 1, 0, 0.0);
+        requests.push_back(new_message(2'd1, 1'b0));
+        marker = new_flits;
+        while (new_flits == marker && cycle < limit) begin
+          after_edge();
+        end
+        start = tx_sent_cycle[lost];
+        marker = replayed_flits;
+      end
+      default: begin
+        marker = ready_falls;
+        requests.push_back(new_message(2'd2, 1'b0));
+        wait_accepted(accepted_count + 1, 200);
+        start = last_activity_cycle;
+      end
+    endcase
+
+    // Write during the count
+    if (offset >= 0) begin
+      if (address == REG_STANDBY_IDLE) begin
+        while (cycle < last_activity_cycle + offset && cycle < limit) begin
+          after_edge();
+        end
+        start = last_activity_cycle;
+      end else begin
+        wait_until_cycle(start + offset);
+      end
+      register_write(address, second_value);
+      after_edge();
+      write_offset = write_response_cycle - start;
+    end
+
+    // End of the count
+    case (address)
+      REG_LC_REFRESH: begin
+        while (control_headers == marker && cycle < limit) begin
+          after_edge();
+        end
+        if (control_headers != marker) begin
+          interval = last_header_cycle - start;
+        end
+      end
+      REG_REPLAY_TIMEOUT: begin
+        while (replayed_flits == marker && cycle < limit) begin
+          after_edge();
+        end
+        if (replayed_flits != marker) begin
+          interval = tx_replay_cycle[lost] - start;
+        end
+      end
+      default: begin
+        while (ready_falls == marker && cycle < limit) begin
+          after_edge();
+          if (offset >= 0 && last_activity_cycle > start) begin
+            fail($sformatf("port activity in cycle %0d during the STANDBY_IDLE count", last_activity_cycle));
+            start = last_activity_cycle;
+          end
+        end
+        if (ready_falls != marker) begin
+          if (offset < 0) begin
+            start = last_activity_cycle;
+          end
+          interval = ready_fall_cycle - start;
+        end
+      end
+    endcase
+    if (interval < 0) begin
+      fail($sformatf("register %h: the count from %0d did not end by cycle %0d", address, first_value, limit));
+    end
+  endtask
+
+  // CONFIGURATION WRITES TO RUNNING COUNTS
+  // Each count is first measured alone with the short value, which gives the pipeline that every round adds.
+  // Lowering to the short value past that point must end the count within CONFIG_SLACK cycles of
+  // s_axi_bvalid, and raising to the long value early in the count must stretch it to the long value.
+  task automatic config_write_checks();
+    logic [11:0] addresses [3];
+    string       names [3];
+    int          short_values [3];
+    int          long_values [3];
+    longint      reference;
+    longint      interval;
+    longint      write_offset;
+    longint      unused;
+    longint      extra;
+    addresses = '{REG_LC_REFRESH, REG_REPLAY_TIMEOUT, REG_STANDBY_IDLE};
+    names = '{"LC_REFRESH", "REPLAY_TIMEOUT", "STANDBY_IDLE"};
+    short_values = '{400, 600, 256};
+    long_values = '{3000, 3000, 2000};
+    for (int index = 0; index < 3; index++) begin
+      if (addresses[index] == REG_STANDBY_IDLE) begin
+        register_write(REG_CONTROL, 1);
+        register_write(REG_LC_REFRESH, 32'hFFFF);
+      end else if (addresses[index] == REG_REPLAY_TIMEOUT) begin
+        register_write(REG_LC_REFRESH, 32'hFFFF);
+      end
+      config_round(addresses[index], short_values[index], -1, 0, reference, unused);
+      extra = reference - short_values[index];
+      $display("link_rules: %s %0d gives an interval of %0d cycles", names[index], short_values[index], reference);
+
+      // Lowered below the count
+      config_round(addresses[index], long_values[index], long_values[index] / 2, short_values[index], interval,
+                   write_offset);
+      $display("link_rules: %s %0d lowered to %0d at cycle %0d of the count, interval %0d", names[index],
+               long_values[index], short_values[index], write_offset, interval);
+      if (interval < long_values[index] / 2 || interval > write_offset + CONFIG_SLACK + extra) begin
+        fail($sformatf("%s lowered from %0d to %0d with s_axi_bvalid at cycle %0d of the count: %s %0d, expected %0d to %0d",
+                       names[index], long_values[index], short_values[index], write_offset, "it ended at cycle",
+                       interval, long_values[index] / 2, write_offset + CONFIG_SLACK + extra));
+      end
+
+      // Raised before the count ends
+      config_round(addresses[index], short_values[index], short_values[index] / 2, long_values[index], interval,
+                   write_offset);
+      $display("link_rules: %s %0d raised to %0d at cycle %0d of the count, interval %0d", names[index],
+               short_values[index], long_values[index], write_offset, interval);
+      if (interval < long_values[index] + extra - CONFIG_SLACK
+          || interval > long_values[index] + extra + CONFIG_SLACK) begin
+        fail($sformatf("%s raised from %0d to %0d with s_axi_bvalid at cycle %0d of the count: %s %0d, expected %0d",
+                       names[index], short_values[index], long_values[index], write_offset, "it ended at cycle",
+                       interval, long_values[index] + extra));
+      end
+    end
+  endtask
+
+  // WAKE BY A RECEIVED ERROR
+  // A flit with a bad CRC asks for a NAK and a duplicate for the ack, so either makes link control owed and
+  // the wake an ordinary one. fab_tx_ready must stay high until that header is sent and STANDBY_IDLE idle
+  // cycles have passed after it.
+  task automatic standby_wake_checks();
+    localparam int IDLE_CYCLES = 256;
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+    register_write(REG_CONTROL, 1);
+    register_write(REG_STANDBY_IDLE, IDLE_CYCLES);
+    register_write(REG_LC_REFRESH, 32'hFFFF);
+    for (int kind = 0; kind < 2; kind++) begin
+      flit_t  flit;
+      longint rise;
+      longint header;
+      longint headers;
+      string  what;
+      string  owed;
+      what = (kind == 0) ? "a flit with a bad CRC" : "a duplicate payload flit";
+      owed = (kind == 0) ? "NAK" : "ack";
+
+      // A payload flit that the receiver commits, to send again
+      wait_settled(20, 3000);
+      channel.recorded_valid = 1'b0;
+      channel.add_rule(ACTION_RECORD, MATCH_PAYLOAD, -1, 0, 1, 0, 0.0);
+      requests.push_back(new_message(2'(kind), 1'b1));
+      wait_settled(20, 3000);
+      if (!channel.recorded_valid) begin
+        fail("no payload flit was recorded for the wake check");
+        continue;
+      end
+      flit = channel.recorded_flit;
+      if (kind == 0) begin
+        flit[8 * 100 + 3] = ~flit[8 * 100 + 3];
+      end
+      wait_standby_status(3000);
+      read_counter(kind == 0 ? EV_CRC_ERROR : EV_DUPLICATE, count_before);
+
+      // Wake
+      after_edge();
+      headers = control_headers;
+      channel.inject(flit);
+      for (int waited = 0; waited < 100 && !fab_tx_ready; waited++) begin
+        after_edge();
+      end
+      if (!fab_tx_ready) begin
+        fail($sformatf("no wake from standby by %s", what));
+        continue;
+      end
+      rise = cycle;
+      header = -1;
+      while (fab_tx_ready && cycle < rise + IDLE_CYCLES + 400) begin
+        after_edge();
+        if (header < 0 && control_headers != headers && (kind == 1 || last_sent_control.nak)) begin
+          header = last_header_cycle;
+        end
+      end
+      if (fab_tx_ready) begin
+        fail($sformatf("fab_tx_ready still high %0d cycles after a wake by %s", cycle - rise, what));
+      end else if (header < 0) begin
+        fail($sformatf("fab_tx_ready fell in cycle %0d, %0d cycles after a wake by %s and before the %s was sent",
+                       cycle, cycle - rise, what, owed));
+      end else if (cycle - header < IDLE_CYCLES) begin
+        fail($sformatf("fab_tx_ready fell %0d cycles after the %s was sent on a wake by %s, STANDBY_IDLE %0d",
+                       cycle - header, owed, what, IDLE_CYCLES));
+      end else begin
+        $display("link_rules: wake by %s, %s sent %0d cycles after fab_tx_ready rose, which fell %0d cycles after it",
+                 what, owed, header - rise, cycle - header);
+      end
+      wait_settled(20, 3000);
+      read_counter(kind == 0 ? EV_CRC_ERROR : EV_DUPLICATE, count_after);
+      if (count_after != count_before + 1) begin
+        fail($sformatf("%s counted %0d times, expected once", what, count_after - count_before));
+      end
+    end
+  endtask
+
+  // PAYLOAD AFTER A REPLAY
+  // Both directions stream, so the ack owed changes with every flit received. Once a replay ends, or the
+  // replay window opens again, waiting messages must go in payload flits that carry link control in slot 0.
+  task automatic replay_handover_checks();
+    longint replays;
+    longint faults;
+    register_write(REG_CONTROL, 0);
+    register_write(REG_LC_REFRESH, 1024);
+    register_write(REG_REPLAY_TIMEOUT, 4000);
+    wait_settled(20, 3000);
+    faults = handover_faults;
+    has_data_percent = 60;
+    gap_min = 0;
+    gap_max = 0;
+    traffic_enable = 1'b1;
+    wait_cycles(200);
+
+    // Replay after a corrupted payload flit
+    // A credit returned every cycle keeps link control owed after the replay as well.
+    for (int round = 0; round < 8; round++) begin
+      replays = replay_starts;
+      credit_return[round % CLASSES] += 300;
+      channel.add_rule(ACTION_CORRUPT, MATCH_PAYLOAD, int'(tx_next_sequence + 8'(2 + round)), 0, 1,
+                       8 * (40 + 25 * round) + 2, 0.0);
+      for (int waited = 0; waited < 600 && replay_starts == replays; waited++) begin
+        after_edge();
+      end
+      if (replay_starts == replays) begin
+        fail("a corrupted payload flit started no replay");
+      end
+      wait_cycles(300);
+    end
+
+    // Replay window full behind a held channel
+    // Messages trickle in, so that each flit carries about one, and a credit is returned every cycle, so that
+    // link control stays owed while the window is full and after it opens.
+    traffic_enable = 1'b0;
+    wait_settled(20, 3000);
+    has_data_percent = 0;
+    gap_min = 4;
+    gap_max = 6;
+    channel.hold = 1'b1;
+    traffic_enable = 1'b1;
+    credit_return[3] += 1500;
+    while (SEQ_BITS'(tx_next_sequence - tx_oldest) < REPLAY_FLITS && cycle < 200000) begin
+      after_edge();
+    end
+    wait_cycles(40);
+    channel.hold = 1'b0;
+    wait_cycles(700);
+    traffic_enable = 1'b0;
+    has_data_percent = 60;
+    gap_min = 0;
+    gap_max = 2;
+    wait_settled(20, 3000);
+    $display("link_rules: %0d control flits sent while payload could start", handover_faults - faults);
+  endtask
+
+  // NAK DURING A REPLAY
+  // The channel drops every flit of the block, so that only injected NAKs reach it, and a credit returned
+  // every cycle makes link control owed at every flit boundary. A second NAK at the oldest flit restarts the
+  // replay at a sweep of times.
+  task automatic replay_restart_checks();
+    localparam int FLITS = 10;
+    register_write(REG_CONTROL, 0);
+    register_write(REG_REPLAY_TIMEOUT, 4000);
+    for (int delay = 0; delay < 8; delay++) begin
+      logic [SEQ_BITS-1:0] first;
+      longint              restarts;
+      wait_settled(20, 3000);
+      channel.add_rule(ACTION_DROP, MATCH_ANY, -1, 0, 1 << 30, 0, 0.0);
+      first = tx_next_sequence;
+      for (int index = 0; index < 3 * FLITS; index++) begin
+        requests.push_back(new_message(2'(index), 1'b1));
+      end
+      while (!(requests.size() == 0 && !presenting && parse_pending == 0
+               && SEQ_BITS'(tx_next_sequence - first) >= FLITS - 1) && cycle < 200000) begin
+        after_edge();
+      end
+      wait_cycles(20);
+
+      after_edge();
+      credit_return[2] += 300;
+      channel.inject(nak_flit(first));
+      while (!(tx_last_was_replay && tx_last_payload == first + 8'd3) && cycle < 200000) begin
+        after_edge();
+      end
+      wait_cycles(delay);
+      restarts = replay_restarts;
+      channel.inject(nak_flit(first));
+      for (int waited = 0; waited < 400 && replay_restarts == restarts; waited++) begin
+        after_edge();
+      end
+      if (replay_restarts == restarts) begin
+        fail($sformatf("a NAK at flit %0d during its replay restarted nothing", first));
+      end
+      while (!(tx_last_was_replay && tx_last_payload + 8'd1 == tx_next_sequence) && cycle < 200000) begin
+        after_edge();
+      end
+
+      // Recovery through the channel
+      channel.clear_rules();
+      wait_cycles(20);
+      channel.inject(nak_flit(first));
+    end
+    wait_settled(20, 4000);
   endtask
