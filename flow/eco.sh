@@ -9,12 +9,12 @@ export ECO_SPEF=$build/10_eco.spef
 openroad -no_init -no_splash -exit -threads 4 -log $build/10_eco.extract.log flow/eco_extract.tcl > /dev/null
 test -s $ECO_SPEF
 
-# One session per corner and mode, the three modes of a corner side by side.
+# One session per corner and mode, the modes of a corner side by side.
 probe_sessions() {
-  local script=$1 folder=$2 suffix=$3 corner mode pid
+  local script=$1 folder=$2 suffix=$3 modes=$4 corner mode pid
   for corner in slow typical fast; do
     local pids=()
-    for mode in func capture shift; do
+    for mode in $modes; do
       ECO_CORNER=$corner ECO_MODE=$mode ECO_OUT=$folder/${corner}_$mode$suffix FLOW_THREADS=1 \
         openroad -no_init -no_splash -exit -threads 1 -log $folder/${corner}_$mode.log $script > /dev/null &
       pids+=($!)
@@ -27,7 +27,7 @@ probe_sessions() {
 
 mkdir -p $build/eco
 rm -f $build/eco/*.tsv
-probe_sessions flow/eco_probe.tcl $build/eco .tsv
+probe_sessions flow/eco_probe.tcl $build/eco .tsv "func capture shift"
 
 # Hold cells refused for hold get a second look: their endpoints are probed, and eco_select.py moves a cell's
 # delay onto the endpoints below it that need it, where their setup allows.
@@ -36,7 +36,8 @@ rm -f $build/eco_loads/*.tsv
 python3 flow/eco_select.py $build/eco $build/10_eco.remove $build/10_eco.hold $build/10_eco.select.rpt \
   --candidates $build/eco_loads/candidates.txt
 if [ -s $build/eco_loads/candidates.txt ]; then
-  ECO_CANDIDATES=$build/eco_loads/candidates.txt probe_sessions flow/eco_loads.tcl $build/eco_loads .loads.tsv
+  ECO_CANDIDATES=$build/eco_loads/candidates.txt probe_sessions flow/eco_loads.tcl $build/eco_loads .loads.tsv \
+    "func capture"
   python3 flow/eco_select.py $build/eco $build/10_eco.remove $build/10_eco.hold $build/10_eco.select.rpt \
     --loads $build/eco_loads --pads $build/10_eco.pads
 else

@@ -1,4 +1,5 @@
-# ECO LOAD PROBE: one corner and one mode in a session of its own, as in eco_probe.tcl. For each hold cell that
+# ECO LOAD PROBE: one corner and the functional or capture mode in a session of its own, as in eco_probe.tcl
+# (eco_select.py says why shift mode is left out). For each hold cell that
 # eco_select.py could not remove for hold (ECO_CANDIDATES), writes every endpoint that its output reaches, with
 # the worst hold slack through the cell and, at the slow corner, the endpoint's own worst setup slack, in ps.
 # eco_select.py then weighs moving the cell's delay down onto the endpoints that need it.

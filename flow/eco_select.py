@@ -28,9 +28,11 @@ data inputs up to 17.6 ps below hold at FF that the probes had read at 10 ps or 
 
 A cell refused for hold can still go when its delay is moved down onto the endpoints that need it. With
 --candidates, the cells refused for hold are written there, and eco_loads.tcl then writes, one session per corner
-and mode, every endpoint below each of them with its hold slack through the cell and its own setup slack at the
-slow corner. With --loads and --pads, such a cell is removed when each endpoint below it whose hold would fall
-under HOLD_MARGIN_PS can take enough delay cells (PAD_CELL, at most MAX_PADS) to come back above it, counting
+and functional or capture mode, every endpoint below each of them with its hold slack through the cell and its own
+setup slack at the slow corner. In shift mode a path search through one pin did not end in 15 minutes, so there
+the cell's own worst hold, less the removed delay, must keep the margin. With --loads and --pads, such a cell is
+removed when that holds and each endpoint below it whose hold would fall under HOLD_MARGIN_PS can take enough
+delay cells (PAD_CELL, at most MAX_PADS) to come back above it, counting
 PAD_HOLD_PS each at every corner, while its setup slack at the slow corner, less PAD_SETUP_PS for each, stays
 above PAD_SETUP_GUARD_PS. The setup slack is the endpoint's worst over every path, also the one through the
 removed cell, so the check is pessimistic. The endpoints and their delay cell counts go to OUT_PADS, and such an
@@ -55,6 +57,7 @@ MACRO_HOLD_LIST_PS = 30.0
 SLEW_LIMIT_PS = 288.0
 CORNERS = ("slow", "typical", "fast")
 MODES = ("func", "capture", "shift")
+LOAD_MODES = ("func", "capture")
 # Delay cells for moved-down hold: HB2xp67's Liberty delay at 40 ps of input slew and 1.5 fF is 69 ps at SS and
 # 38 ps at FF. Hold counts less than that and setup more, for slew and wire.
 PAD_CELL = "HB2xp67_ASAP7_75t_R"
@@ -110,7 +113,7 @@ def load_endpoints(folder, cells):
     """Per hold cell, per endpoint: worst hold through the cell at each corner, setup at the slow corner, kind."""
     found = {}
     for corner in CORNERS:
-        for mode in MODES:
+        for mode in LOAD_MODES:
             path = f"{folder}/{corner}_{mode}.loads.tsv"
             try:
                 handle = open(path)
@@ -208,6 +211,7 @@ def main():
 
     setup = {}
     hold = {}
+    shift_hold = {}
     delay = {}
     for name in hold_cells:
         values = [number(tables[("slow", m)][name][2], f"slow {m} {name}") for m in ("func", "capture")]
@@ -220,6 +224,8 @@ def main():
                 if value is not None:
                     worst = min(worst, value)
             hold[(name, corner)] = worst
+            value = number(tables[(corner, "shift")][name][3], f"{corner} shift {name}")
+            shift_hold[(name, corner)] = math.inf if value is None else value
             row = tables[(corner, "func")][name]
             arrivals = [number(row[i], f"{corner} func {name}") for i in range(4, 8)]
             if None in arrivals or any(math.isinf(a) for a in arrivals):
@@ -270,7 +276,8 @@ def main():
                     ok = False
         if not ok and name in endpoints:
             loss_here = {c: delay[(name, c)] + sum(delay[(r, c)] for r in related) for c in CORNERS}
-            wanted = pads_for(endpoints[name], loss_here, pads)
+            shift_ok = all(shift_hold[(name, c)] - loss_here[c] >= HOLD_MARGIN_PS for c in CORNERS)
+            wanted = pads_for(endpoints[name], loss_here, pads) if shift_ok else None
             if wanted is not None:
                 pads.update(wanted)
                 pushed.add(name)

@@ -143,11 +143,20 @@ def write_loads(folder, rows, candidates=("hold_a", "hold_b")):
     # rows: (cell, pin, hold_ps, setup_ps at the slow corner, kind), the same hold at every corner and mode
     (folder / "candidates.txt").write_text("".join(f"{name}\n" for name in candidates))
     for corner in CORNERS:
-        for mode in MODES:
+        for mode in ("func", "capture"):
             lines = ["# cell\tendpoint\thold_ps\tsetup_ps\tkind"]
             for cell, pin, hold, setup, kind in rows:
                 lines.append("\t".join([cell, pin, str(hold), str(setup) if corner == "slow" else "-", kind]))
             (folder / f"{corner}_{mode}.loads.tsv").write_text("\n".join(lines) + "\n")
+
+
+def chain_tables(folder, hold, shift_hold=200):
+    # the chain of both hold cells, with its own hold slack in shift mode
+    write_tables(folder, chain(hold, hold))
+    shift = chain(shift_hold, shift_hold)
+    for corner in CORNERS:
+        lines = ["# inst\tmaster\tsetup\thold\ta\tb\tc\td\tdriver\tslew"] + shift[corner]
+        (folder / f"{corner}_shift.tsv").write_text("\n".join(lines) + "\n")
 
 
 def run_loads(folder, loads):
@@ -172,7 +181,7 @@ def test_refused_cells_are_written_as_candidates(tmp_path):
 
 def test_delay_moves_down_to_the_endpoint_that_needs_it(tmp_path):
     # hold_a alone (40 ps) leaves u_tight at 50 - 40 = 10 ps; one pad (28 ps at FF) brings it to 38 ps
-    write_tables(tmp_path, chain(50, 50))
+    chain_tables(tmp_path, 50)
     loads = tmp_path / "loads"
     loads.mkdir()
     rows = [(cell, pin, hold, setup, "reg") for cell in ("hold_a", "hold_b")
@@ -187,7 +196,7 @@ def test_delay_moves_down_to_the_endpoint_that_needs_it(tmp_path):
 
 
 def test_delay_stays_when_the_endpoint_has_no_setup_room(tmp_path):
-    write_tables(tmp_path, chain(50, 50))
+    chain_tables(tmp_path, 50)
     loads = tmp_path / "loads"
     loads.mkdir()
     rows = [(cell, pin, hold, setup, "reg") for cell in ("hold_a", "hold_b")
@@ -200,7 +209,7 @@ def test_delay_stays_when_the_endpoint_has_no_setup_room(tmp_path):
 
 
 def test_delay_stays_above_a_macro_input(tmp_path):
-    write_tables(tmp_path, chain(50, 50))
+    chain_tables(tmp_path, 50)
     loads = tmp_path / "loads"
     loads.mkdir()
     rows = [(cell, "u_ram/wdata_in[0]", 50, 300, "macro") for cell in ("hold_a", "hold_b")]
@@ -211,7 +220,11 @@ def test_delay_stays_above_a_macro_input(tmp_path):
 
 
 def test_padded_endpoint_leaves_the_hold_list(tmp_path):
-    write_tables(tmp_path, chain(50, 50), ends=[("u_tight/D", 5.0)])
+    chain_tables(tmp_path, 50)
+    for corner in CORNERS:
+        for mode in MODES:
+            table = tmp_path / f"{corner}_{mode}.tsv"
+            table.write_text(table.read_text() + "\t".join(["endpoint:u_tight/D", "-", "-", "5.0"] + ["-"] * 6) + "\n")
     loads = tmp_path / "loads"
     loads.mkdir()
     rows = [(cell, "u_tight/D", 50, 300, "reg") for cell in ("hold_a", "hold_b")]
@@ -224,7 +237,7 @@ def test_padded_endpoint_leaves_the_hold_list(tmp_path):
 @pytest.mark.parametrize("damage, message", [("bad kind", "kind"), ("no candidate", "no candidate"),
                                              ("short row", "fields"), ("empty", "no endpoint")])
 def test_fails_on_damaged_load_tables(tmp_path, damage, message):
-    write_tables(tmp_path, chain(50, 50))
+    chain_tables(tmp_path, 50)
     loads = tmp_path / "loads"
     loads.mkdir()
     rows = [(cell, "u_tight/D", 50, 300, "reg") for cell in ("hold_a", "hold_b")]
@@ -244,11 +257,22 @@ def test_fails_on_damaged_load_tables(tmp_path, damage, message):
 
 
 def test_fails_on_a_missing_load_table(tmp_path):
-    write_tables(tmp_path, chain(50, 50))
+    chain_tables(tmp_path, 50)
     loads = tmp_path / "loads"
     loads.mkdir()
     write_loads(loads, [(cell, "u_tight/D", 50, 300, "reg") for cell in ("hold_a", "hold_b")])
-    (loads / "typical_shift.loads.tsv").unlink()
+    (loads / "typical_capture.loads.tsv").unlink()
     result, _, _ = run_loads(tmp_path, loads)
     assert result.returncode != 0
-    assert "typical_shift.loads.tsv" in result.stderr
+    assert "typical_capture.loads.tsv" in result.stderr
+
+
+def test_delay_stays_when_shift_mode_has_no_hold_room(tmp_path):
+    # the endpoints could take pads, but the cells' own hold in shift mode (50 ps) can't lose 40 ps
+    chain_tables(tmp_path, 50, shift_hold=50)
+    loads = tmp_path / "loads"
+    loads.mkdir()
+    write_loads(loads, [(cell, "u_tight/D", 50, 300, "reg") for cell in ("hold_a", "hold_b")])
+    result, removed, _ = run_loads(tmp_path, loads)
+    assert result.returncode == 0, result.stderr
+    assert removed == []
