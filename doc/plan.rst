@@ -188,8 +188,9 @@ they are open in shift and capture, and their enables reset to open.
      - rclk OCC
      - ``rx_front`` behind its input register, elastic-buffer write side
 
-``link_ctl``, the reset synchronizers and the aclk phase register stay on the free lclk, and the front end's input
-register stays on the free rclk. The front end's gate enable is computed in rclk from the input register's valid,
+``link_ctl``, the reset synchronizers, the elastic buffer's write-pointer synchronizer and the aclk phase register
+stay on the free lclk, and the front end's input register stays on the free rclk. The ``lclk_rx`` gate opens on
+``link_ctl``'s enable or, in the same cycle, on a non-empty elastic buffer. The front end's gate enable is computed in rclk from the input register's valid,
 a flit in progress, a pending handshake or the synchronized end of standby. The front end is therefore clocked on
 the edge after a first beat arrives in standby and no beat is lost.
 
