@@ -533,8 +533,8 @@ zero.
 - With ``STANDBY_ENABLE`` set, after ``STANDBY_IDLE`` consecutive idle cycles the link stops being active and
   ``fab_tx_ready`` falls in the next cycle. One cycle later idle is checked again, and if it still holds the block
   enters standby and gates its transmit, replay and receive clocks.
-- The block wakes on ``fab_tx_valid``, on any ``fab_rx_credit``, on a received link-control header and on owed link
-  control (refresh or NAK). The clocks are enabled first and the link becomes active one cycle later.
+- The block wakes on ``fab_tx_valid``, on any ``fab_rx_credit``, on a received flit or link-control header and on
+  owed link control (refresh or NAK). The clocks are enabled first and the link becomes active one cycle later.
 - A wake by the refresh timer, or by a received link-control header that brings no new ack, NAK or credit, is short.
   The link stops being active as soon as the block is idle again, and standby is entered as above.
 - ``fab_tx_valid`` or ``fab_rx_credit`` during a short wake, or anything else that makes link control owed (a NAK
