@@ -812,7 +812,7 @@ pipeline model allows a time-out in any cycle.
 Verification status
 -------------------
 
-The bench has eleven runs, all passing, and covers 99.8% of the RTL's lines and 99.6% of its branches. Mutants are
+The bench has twelve runs, all passing, and covers 99.8% of the RTL's lines and 99.6% of its branches. Mutants are
 caught 29 of 30 over all modules and 19 of 20 in control logic in the default draw, and 27 and 19 with seed 2. The
 survivors, each without a test yet:
 

@@ -62,7 +62,7 @@ route repair (`make fix`), fill and GDS. The history of every run is in runs/run
 | Transmit throughput | 4.0 cycles per flit | 4.000 | bench run workload | met |
 | Receive throughput | 4.0 cycles per flit | 4.000 | bench run workload | met |
 | Header latency, fabric to PHY | 8 cycles | 8 | bench run latency | met |
-| Receive latency, PHY to fabric | 13 cycles | 10 | bench run latency | met |
+| Receive latency, PHY to fabric | 13 cycles | 13, the worst over a lone message in each slot 0 to 14, with the link active and in standby (counted from the edge that samples the last beat to the edge at which the fabric takes the message) | bench run latency | met |
 | Cells as placed | about 50,000 | r33: 92,598 routed with taps and port buffers (79,565 synthesized; r26: 93,755) | `signoff` size and placement | open |
 | Utilization | 54% | r33: 52.1% routed (cells and macros over the core; r31: 52.2%) | scripts/utilization.py | met |
 | Core aspect (height / width) | about 1.5 | 1.500 (core 168.48 x 252.72 um, die 172.80 x 257.04 um) | scripts/utilization.py | met |
@@ -88,7 +88,7 @@ route repair (`make fix`), fill and GDS. The history of every run is in runs/run
 ## What is closed and what is open
 
 Closed: the specification (doc/), the protocol models (`make model`), the RTL of every unit (frozen, above), the
-testbench with eleven runs that all pass, the constraints for the three modes, 16 scan chains that shift whole on
+testbench with twelve runs that all pass, the constraints for the three modes, 16 scan chains that shift whole on
 the routed netlist, the flow stages from synthesis to GDS with the hand-off views (`make views`), and on r31's and
 r33's layouts every target marked met in the table.
 
