@@ -374,5 +374,16 @@ overflow and DRC come from stages that these runs did not reach yet.
      - 92,598 routed
      - utilization 52.1%, SLVT 17.5%
      - r33-trunk-spacing-rule.rst
+   * - r34
+     - d2d998d (flow of 8ab6cde: the ECO's hold push-down added)
+     - synthesis to GDS in a clean clone; every sign-off check (at b8b8566) and the own scripts
+     - -121.5 SS extracted (117 endpoints: 98 transmit CRC and output stage, 16 fabric inputs); TT, FF and shift pass
+     - -2.52 SS extracted
+     - -9.9 ps at FF on 3 endpoints in every mode; SS and TT pass
+     - 0 after global route, trunk rule kept on 738 nets
+     - 96 after four passes, 94 after the ECO's, 7 after the route repair; sign-off: drc and lvs pass, routing fails on the 7
+     - 92,792 routed
+     - utilization 52.2%, SLVT 15.2%
+     - r34-rtl-defects.rst
 
 Other records: r03-ci-rehearsal.rst (the CI run from a clean clone, and each own check failing on a bad input).

@@ -4,7 +4,7 @@ fpk,bench_idle_end_ns,1609.4
 fpk,bench_idle_start_ns,276
 fpk,bench_link_rate_tx_cycles_per_flit,4.5
 fpk,bench_rx_cycles_per_flit,4
-fpk,bench_rx_latency_max,10
+fpk,bench_rx_latency_max,13
 fpk,bench_tx_cycles_per_flit,4
 fpk,bench_tx_latency_max,8
 fpk,bench_workload_end_ns,3902.8
@@ -14,11 +14,11 @@ fpk,core_area_um2,42578.3
 fpk,die_area_um2,44416.5
 fpk,excepted_endpoints,464
 fpk,exceptions,25
-fpk,hold_slack_ns,0.002341
+fpk,hold_slack_ns,-0.009875
 fpk,max_delays_ns,10.8889
 fpk,period_ns,0.8889
-fpk,power_mw,137.417
-fpk,setup_slack_ns,-0.087003
+fpk,power_mw,136.808
+fpk,setup_slack_ns,-0.121478
 fpk,synth_cells,80188
 fpk,timed_endpoints,98061
 fpk,wire_length_um,1.28605e+06

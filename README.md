@@ -8,78 +8,75 @@ holds configuration and error counters. The block is flat in ASAP7 with ten SRAM
 1.125 GHz at the SS corner (0.63 V, 100 C), with an on-chip clock controller on each fast clock and three modes
 (func, shift, capture).
 
-![Routed layout, run r33 (M2 to M7)](runs/r33-routed.png)
+![Routed layout, run r34 (M2 to M7)](runs/r34-routed.png)
 
 ## Status
 
-The design is not signed off. Two full runs stand behind the figures here:
+The design is not signed off. The figures here come from run r34 (runs/r34-rtl-defects.rst): the RTL of commit
+d2d998d, laid out from synthesis to GDS in a clean clone with the flow of commit 8ab6cde, then every check of
+`signoff run signoff/fpk.toml` and the own scripts (`make own-signoff`) at commit b8b8566. Verdict SIGNOFF FAIL,
+23 checks passing; failed routing, slack and record (record before runs/signoff.csv was renewed from r34), and
+clocks only for its pending row, which r34 no longer needs; open electrical. r33 (runs/r33-trunk-spacing-rule.rst)
+was the layout of the RTL before d2d998d.
 
-- r31: `make signoff` in a clean clone at commit f7be390 (RTL of 5c5b59b), synthesis to GDS in 1 h 56 min, then
-  every check of `signoff run signoff/fpk.toml` and the own scripts (runs/r31-first-full-pass.rst). Verdict
-  SIGNOFF FAIL, 22 checks passing; failed routing, drc, slack and record, open clocks and electrical.
-- r33: the same from r31's placement at commit c7e9ee1, which makes the clock trunk rule double spacing at the
-  minimum width, since r31's DRC and router check failed on the double width (runs/r33-trunk-spacing-rule.rst).
-  Verdict SIGNOFF FAIL, 24 checks passing; failed slack (setup at SS, and three hold rows that its checkout's
-  pending list still held, since removed) and record (hold and power against r26's figures); open clocks and
-  electrical. DRC, the routing check and LVS pass; of the own scripts only the clock report misses.
+Commit d2d998d corrects the replay hand-back after a replay, the control flits between replayed flits across a
+restart, the receive latency in standby, the wake by a bad or duplicate flit and configuration writes to running
+counts. The testbench's run link_rules and its new checks fail on the RTL before it and pass on it.
 
-Figures marked r33 are r33's; all others are r31's, from the sign-off command's own extraction. HEAD's flow is
-r33's without commit e5b6f37's ECO repair, which r32 showed to cost setup (runs/r32-eco-sizing.rst) and which
-commit 0de6d00 takes out again.
+What misses (r34, with r33's figure where it was better):
+- setup at SS by 121.5 ps on 117 endpoints, 2.52 ns in all (r33: -87.0 ps on 200, 4.39 ns); TT, FF and shift mode
+  pass. 98 are the transmit CRC and output stage, 16 fabric inputs. Every endpoint below -87.0 ps is reached from
+  one register, `u_tx_phy_out.stage_data[359]`;
+- hold at FF by 9.9 ps on 3 endpoints (`u_link_ctl.credit_add` and `credit_taken`; r33 passed);
+- the router check: 7 M4 spacing markers on three nets at `u_tx_replay.u_replay_ram_1`'s pins, left by the route
+  repair (r33 passed). DRC and LVS pass;
+- slew over 320 ps on 15 pins at SS and 1 at TT, none at FF, worst 0.371 ns (r33: 6 at SS and 17 at FF, 0.348 ns);
+- the own clock report: lclk's skew at SS (98 ps against 80; r33: 106) and insertion delay at SS in every domain and
+  at TT for lclk (lclk 552 / 407 ps, rclk 398, aclk 559; r33: 572 / 436, 398, 557);
+- the cell count, 92,792 routed against about 50,000 (r33: 92,598).
 
-What misses:
-- setup at SS by 87.0 ps on 200 endpoints, 4.39 ns in all (r33; r31: -119.0 ps on 207); TT, FF and shift mode
-  pass. 114 are fabric inputs into the packer and link control whose hold cells sit at the root of each port's
-  fanout, 81 the transmit CRC;
-- lclk's port skew at SS, 44.56 ps against 44.44 on one of 5,111 port registers (r33; r31: 46.1 ps on 22, at
-  every corner);
-- slew over 320 ps on 6 pins at SS and 17 at FF (r33; r31: 12 and 20);
-- the own clock report: lclk's skew (r33: 106 ps at SS against 80) and insertion delay in every domain at SS.
+Since r33, lclk's port skew passes at every corner, lclk's skew and insertion pass at FF, and setup's failing
+endpoints and total fell. Hold at SS and TT, idle power, DRC, LVS, equivalence, the function group (design, bench,
+coverage, mutants, gatesim, size, rtl, structure, crossings), placement, macros, grid, power, IR, corners, parasitics
+and the constraint checks pass; so do utilization (52.2%), SLVT share (15.2%) and the other own scripts (below).
+runs/signoff.csv holds r34's slack, power and bench figures (`signoff run signoff/fpk.toml --only bench,power,slack
+--record` on r34's layout).
 
-Since r26 (the full run before) hold passes at every corner in every mode, DRC passes with the trunk rule on the
-routes (r33), idle power passes (13.8% of full load, r26: 15.1%), the clock slew at TT passes (r26: 151 ps on
-aclk registers) and the global route has no overflow (r26: 424), with the trunk rule kept on 773 trunk nets.
-LVS, equivalence, the function group (design, bench, coverage, mutants, gatesim, size, rtl, structure,
-crossings), placement, macros, grid, power, IR (2.18%), corners, parasitics and the constraint checks pass; so do
-utilization (52.2%), SLVT share (17.6%), the scan shift through all 16 chains, macro power, and the OCC and
-four-state simulations. runs/signoff.csv holds r33's slack and power figures (`signoff run signoff/fpk.toml --only
-power,slack --record` on r33's layout), so the record check compares against r33.
-
-The RTL is frozen at commit 17dd748. Four changes since, each with its reason in its commit: 0a307fe and 5c5b59b
+The RTL is frozen at commit 17dd748. Five changes since, each with its reason in its commit: 0a307fe and 5c5b59b
 (the receive input register's loads, for idle power), 4b3f2db and dd65e2b (the packer's select decode and select
-copies, for setup at SS on the plan-to-beat paths; runs/r25-plan-select-decode.rst, runs/r26-select-copies.rst).
-The flow runs from RTL through scan, the clock tree, global routing, repair stages on the global routes in
-functional and shift mode, a detailed route of four passes, a timing ECO on the routed database (`make eco`), a
-route repair (`make fix`), fill and GDS. The history of every run is in runs/runs.rst.
+copies, for setup at SS on the plan-to-beat paths; runs/r25-plan-select-decode.rst, runs/r26-select-copies.rst)
+and d2d998d (the defects above). The flow runs from RTL through scan, the clock tree, global routing, repair stages
+on the global routes in functional and shift mode, a detailed route of four passes, a timing ECO on the routed
+database (`make eco`), a route repair (`make fix`), fill and GDS. The history of every run is in runs/runs.rst.
 
 ## Targets
 
-| Target | Limit | Measured (r31 unless r33 is named) | Source | State |
+| Target | Limit | Measured (r34 unless another run is named) | Source | State |
 | --- | --- | --- | --- | --- |
-| Setup, extracted, all modes and corners | 0 ps | r33: func and capture -87.0 ps at SS (200 endpoints, 4.39 ns); TT +58.2, FF +115.8 ps; shift +224.5 ps at SS (r31: -119.0 ps on 207; r26: -103.3 ps on 176) | `signoff` slack | open |
-| Hold, extracted | 0 ps | r33: pass, +24.1 / +16.1 / +2.3 ps at SS / TT / FF, the last in shift mode (r31: +0.2 ps at FF; r26: -17.6 ps at FF) | `signoff` slack | met |
+| Setup, extracted, all modes and corners | 0 ps | func and capture -121.5 ps at SS (117 endpoints, 2.52 ns); TT +101.2, FF +158.7 ps; shift +231.4 ps at SS (r33: -87.0 ps on 200, 4.39 ns; r31: -119.0 ps on 207) | `signoff` slack | open |
+| Hold, extracted | 0 ps | -9.9 ps at FF on 3 endpoints in every mode; +19.4 / +1.4 ps at SS / TT in func and capture, +13.3 ps at SS in shift (r33: pass, +2.3 ps at FF) | `signoff` slack | open |
 | Recovery and removal | 0 ps | pass in every mode and corner | `signoff` slack | met |
 | Transmit throughput | 4.0 cycles per flit | 4.000 | bench run workload | met |
 | Receive throughput | 4.0 cycles per flit | 4.000 | bench run workload | met |
 | Header latency, fabric to PHY | 8 cycles | 8 | bench run latency | met |
 | Receive latency, PHY to fabric | 13 cycles | 13, the worst over a lone message in each slot 0 to 14, with the link active and in standby (counted from the edge that samples the last beat to the edge at which the fabric takes the message) | bench run latency | met |
-| Cells as placed | about 50,000 | r33: 92,598 routed with taps and port buffers (79,565 synthesized; r26: 93,755) | `signoff` size and placement | open |
-| Utilization | 54% | r33: 52.1% routed (cells and macros over the core; r31: 52.2%) | scripts/utilization.py | met |
+| Cells as placed | about 50,000 | 92,792 routed with taps and port buffers (79,587 synthesized; r33: 92,598) | `signoff` size and placement | open |
+| Utilization | 54% | 52.2% routed (cells and macros over the core; r33: 52.1%) | scripts/utilization.py | met |
 | Core aspect (height / width) | about 1.5 | 1.500 (core 168.48 x 252.72 um, die 172.80 x 257.04 um) | scripts/utilization.py | met |
-| SLVT share | at most 28% of cells | r33: 17.5% of 92,598 cells (r31: 17.6%) | scripts/slvt_share.py | met |
-| Skew within a domain | 80 ps | r33: lclk 106 / 92 / 85 ps at SS / TT / FF (r31: 115 / 100 / 93; r26: 76 / 58 / 49); rclk 48 / 38 / 37; aclk 13 / 11 / 10 | scripts/clock_report.tcl on extracted parasitics | open (lclk) |
-| Insertion delay | 350 ps lclk and rclk, 420 ps aclk | r33: lclk 572 / 436 / 363 ps at SS / TT / FF; rclk 398 / 295 / 241; aclk 557 / 413 / 333 (r31: lclk 582 / 445 / 371) | scripts/clock_report.tcl | open (every domain at SS, lclk at TT and FF) |
-| Global-route overflow | none | 0 after the global route, with the trunk rule on 773 nets (r26: 424) | run r31, flow/global_route.tcl | met |
-| Detailed route | no violation | r33: 0 after the route repair (58 after the ECO's four passes), sign-off's routing check passes (r31: 701 spacing and Rect_Only markers on the double-width trunk nets) | run r33, `signoff` routing | met |
+| SLVT share | at most 28% of cells | 15.2% of 92,792 cells (r33: 17.5%) | scripts/slvt_share.py | met |
+| Skew within a domain | 80 ps | lclk 98 / 72 / 61 ps at SS / TT / FF (r33: 106 / 92 / 85); rclk 44 / 39 / 37; aclk 21 / 18 / 17 | scripts/clock_report.tcl on extracted parasitics | open (lclk at SS) |
+| Insertion delay | 350 ps lclk and rclk, 420 ps aclk | lclk 552 / 407 / 329 ps at SS / TT / FF; rclk 398 / 297 / 243; aclk 559 / 415 / 336 (r33: lclk 572 / 436 / 363, rclk 398 / 295 / 241, aclk 557 / 413 / 333) | scripts/clock_report.tcl | open (every domain at SS, lclk at TT) |
+| Global-route overflow | none | 0 after the global route, with the trunk rule on 738 nets | run r34, flow/global_route.tcl | met |
+| Detailed route | no violation | 7 M4 spacing markers on three nets at u_tx_replay.u_replay_ram_1's pins after the route repair (94 after the ECO's four passes); sign-off's routing check fails on them (r33: 0, pass) | run r34, `signoff` routing | open |
 | LVS | no open or short | pass | `signoff` lvs | met |
-| DRC | no marker beyond a stock block's | r33: pass (r31: 627 markers in M6.W.3, M7.W.3 and M6.AUX.3 on the double-width trunk nets) | `signoff` drc | met |
-| Slew and load, port buffers | Liberty's and the SDC's limits, a buffer at every port | r33: slew over 320 ps on 6 pins at SS and 17 at FF, worst 0.348 ns (r31: 12 and 20); capacitance and port buffers pass | `signoff` electrical | open |
-| Function and logic on the final netlist | pass | design, bench, coverage, mutants, gatesim (22 items), size, equiv, rtl, structure, crossings pass | `signoff` | met |
-| Idle standard-cell power | at most 15% of full load | r33: 13.8%: 11.00 mW idle against 79.69 mW at full load, TT (r31: 13.8%; r26: 15.1%) | `signoff` power on the bench runs `idle` and `workload` | met |
-| Static IR drop | 3% per rail | 2.18% (15.2 mV) at 137.5 mW | `signoff` ir, fed at 24 + 24 bumps on 16 um pads | met |
-| Clock quality at the ports | port registers within 5% of the period of the mean arrival, clock slew 60 ps | r33: lclk port skew 44.56 ps at SS against 44.44 on one port register (u_link_ctl.short_wake), TT and FF pass (r31: 46.1 / 45.8 / 46.5 ps); clock slew passes (r26: 151 ps at TT) | `signoff` clocks | open |
+| DRC | no marker beyond a stock block's | pass (r31: 627 markers on the double-width trunk nets) | `signoff` drc | met |
+| Slew and load, port buffers | Liberty's and the SDC's limits, a buffer at every port | slew over 320 ps on 15 pins at SS and 1 at TT, none at FF, worst 0.371 ns (r33: 6 at SS and 17 at FF, 0.348 ns); capacitance and port buffers pass | `signoff` electrical | open |
+| Function and logic on the final netlist | pass | design, bench (12 runs), coverage, mutants, gatesim (24 items), size, equiv, rtl, structure, crossings pass | `signoff` | met |
+| Idle standard-cell power | at most 15% of full load | 13.6%: 10.75 mW idle against 79.03 mW at full load, TT (r33: 13.8%) | `signoff` power on the bench runs `idle` and `workload` | met |
+| Static IR drop | 3% per rail | 2.17% (15.2 mV) at 136.8 mW (r33: 2.18%) | `signoff` ir, fed at 24 + 24 bumps on 16 um pads | met |
+| Clock quality at the ports | port registers within 5% of the period of the mean arrival, clock slew 60 ps | lclk port skew 31.3 ps at SS against 44.44, every corner passes (r33: 44.56 ps on one register); clock slew passes (52.2 ps at TT) | `signoff` clocks | met |
 | Constraints | no easier than the specification, nothing unconstrained, every exception with a reason | pass | `signoff` sdc, constrained, exceptions | met |
-| Macro power in the IR run | 4 mW per replay SRAM, 1.5 mW per register file | 4.05 mW per replay SRAM, 6.20 to 6.21 mW per register file | scripts/macro_power.py | met |
+| Macro power in the IR run | 4 mW per replay SRAM, 1.5 mW per register file | 4.05 mW per replay SRAM, 6.20 to 6.23 mW per register file | scripts/macro_power.py | met |
 | OCC pulses and aclk | exactly the programmed full-width pulses | pass, 11 captures | scripts/occ_sim.sh | met |
 | No unknown control output after reset | none | pass, 0 of 920 samples unknown | scripts/four_state.sh | met |
 | Scan shift through every chain | whole pattern out | pass, 16 chains, 15,125 flops, final routed netlist | scripts/scan_shift.sh | met |
@@ -89,22 +86,22 @@ route repair (`make fix`), fill and GDS. The history of every run is in runs/run
 
 Closed: the specification (doc/), the protocol models (`make model`), the RTL of every unit (frozen, above), the
 testbench with twelve runs that all pass, the constraints for the three modes, 16 scan chains that shift whole on
-the routed netlist, the flow stages from synthesis to GDS with the hand-off views (`make views`), and on r31's and
-r33's layouts every target marked met in the table.
+the routed netlist, the flow stages from synthesis to GDS with the hand-off views (`make views`), and on r34's
+layout every target marked met in the table.
 
 Open (each sign-off and own-check miss has its row in signoff/pending):
-- setup at SS, -87.0 ps (r33). The fabric inputs' hold cells sit at the root of each port's fanout, where the tightest
-  load's hold at FF (52.7 ps on entry_data[1846] for fab_tx_data[310]) keeps 405 ps of delay at SS in front of
-  loads that have 106.7 ps of hold to spare; moving the padding onto the branches that need it is the next ECO
-  step, not yet written. The transmit CRC (r33: -59.5 ps) starts at SDFHx1 outputs that fan out over the east strip;
-  it cannot take a pipeline stage, since the transmit latency is at its bound of 8 cycles;
-- lclk's skew and port skew: the leaf pads that clock_balance.tcl caps by setup slack (since 279c02b) left the
-  u_link_ctl.counter_add leaf early, whose paths into u_csr_axi.counter miss setup on the tree;
-- insertion delay at SS in every domain, set by the gated branches' depth (port buffer, OCC, root gate, inferred
-  gate and four to five tree levels);
-- slew over 320 ps on 6 pins at SS and 17 at FF (r33): in r31 a CRC XNOR's 77 um net and a 68-load scan-enable
-  buffer, which the ECO's slew repair left for reasons not traced;
-- without a check of their own: the cell count (92,674 routed against the planned 50,000), and the flow's repair
+- setup at SS, -121.5 ps (r34). The transmit CRC and output stage hold 98 of the 117 misses, and every endpoint
+  below -87.0 ps is reached from `u_tx_phy_out.stage_data[359]` (an SDFHx1 into 20.2 fF at 226 ps of slew, then a
+  BUFx2 into 29.8 fF). The CRC cannot take a pipeline stage, since the transmit latency is at its bound of 8 cycles.
+  The ECO's hold push-down (commit 21f7c98) moved nothing in r34: the fabric inputs' shared hold cells keep less
+  hold than their own delay in shift mode;
+- hold at FF, -9.9 ps on three inputs of `u_link_ctl` (credit_add and credit_taken), whose capture clock arrives 88 ps after the launch;
+- the router check's seven M4 markers at a replay SRAM's pins. A repair round on their nets alone brought them to
+  one in a trial on r34's database, outside the flow;
+- lclk's skew at SS and insertion delay at SS in every domain and at TT for lclk, set by the gated branches' depth
+  (port buffer, OCC, root gate, inferred gate and four to five tree levels);
+- slew over 320 ps on 15 pins at SS and 1 at TT (r34);
+- without a check of their own: the cell count (92,792 routed against the planned 50,000), and the flow's repair
   stages on global routes, which time lclk into aclk with both corners in one session and pad paths that sign-off,
   one corner at a time, does not need padded (the ECO removes such padding where hold allows).
 
@@ -125,7 +122,7 @@ Other targets, outside CI: `make model` (Murphi models), `make place` (through d
 reports), `make scan-shift` (a pattern through every chain of the placed netlist), `make place-pictures` (density
 picture and a global-route congestion estimate), `make cts`, `make groute`, `make route` (the repair stages on the
 global routes, functional then shift mode, then the detailed route), `make eco` (the timing ECO on the routed
-database: one-corner probes, hold-cell removal, tie cells, slew repair, sizing and a detailed route of the whole level along the ECO's guides), `make fix` (the
+database: one-corner probes, hold-cell removal, with the delay moved onto the endpoints that need it where their setup allows, tie cells, slew repair, threshold swaps and a detailed route of the whole level along the ECO's guides), `make fix` (the
 route repair stage), `make final` and `make gds` (the stages after placement), `make views` (GDS, LEF, netlists, SPEF, Liberty per corner and SDC per
 mode), `make pin-order` (regenerates doc/pin_order.rst), `make bump-sources` (regenerates the supply bumps in
 signoff/fpk.toml from the power grid) and `make signoff`. The last builds the level to GDS, runs
