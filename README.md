@@ -23,7 +23,8 @@ Commit d2d998d corrects the replay hand-back after a replay, the control flits b
 restart, the receive latency in standby, the wake by a bad or duplicate flit and configuration writes to running
 counts. The testbench's run link_rules and its new checks fail on the RTL before it and pass on it.
 
-What misses (r34, with r33's figure where it was better):
+What misses (r34, with r33's figure beside it). r34 is worse than r33 on setup's worst slack, hold, the router
+check, slew at SS and TT, aclk's insertion at SS and the cell count:
 - setup at SS by 121.5 ps on 117 endpoints, 2.52 ns in all (r33: -87.0 ps on 200, 4.39 ns); TT, FF and shift mode
   pass. 98 are the transmit CRC and output stage, 16 fabric inputs. Every endpoint below -87.0 ps is reached from
   one register, `u_tx_phy_out.stage_data[359]`;
