@@ -1,4 +1,4 @@
-set input 11_fix.odb
+set input 12_close.odb
 set corners {slow}
 source flow/corners.tcl
 set block [ord::get_db_block]

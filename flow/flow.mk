@@ -135,10 +135,11 @@ $(FLOW_BUILD)/8_groute.odb: $(FLOW_BUILD)/inputs/groute $(CORNER_LIBS)
 	FLOW_REPORT=$(FLOW_BUILD)/8_groute.congestion.rpt $(OPENROAD) -log $(FLOW_BUILD)/8_groute.log flow/global_route.tcl
 
 # DETAILED ROUTE AND FINISH
-.PHONY: route eco fix final
+.PHONY: route eco fix close final
 route: $(FLOW_BUILD)/9_route.odb
 eco: $(FLOW_BUILD)/10_eco.odb
 fix: $(FLOW_BUILD)/11_fix.odb
+close: $(FLOW_BUILD)/12_close.odb
 final: $(FLOW_BUILD)/6_final.odb
 
 ROUTE_THREADS ?= 14
@@ -148,13 +149,17 @@ STAGE_INPUTS_route = $(FLOW_BUILD)/8_shift.odb flow/corners.tcl flow/detail_rout
 STAGE_INPUTS_eco = $(FLOW_BUILD)/9_route.odb flow/corners.tcl flow/layers.tcl flow/eco.sh flow/trunk_rule.tcl flow/eco_extract.tcl flow/eco_session.tcl flow/eco_probe.tcl flow/eco_loads.tcl \
   flow/eco_select.py flow/eco.tcl flow/eco_route.tcl flow/eco_pin_net.tcl flow/strip_nets.tcl $(foreach mode,$(MODES),constraints/$(mode).sdc) constraints/environment.sdc
 STAGE_INPUTS_fix = $(FLOW_BUILD)/10_eco.odb flow/corners.tcl flow/route_fix.tcl flow/route_fix.sh flow/eco_pin_net.tcl flow/strip_nets.tcl
-STAGE_INPUTS_final = $(FLOW_BUILD)/11_fix.odb flow/corners.tcl flow/final.tcl
+STAGE_INPUTS_close = $(FLOW_BUILD)/11_fix.odb flow/corners.tcl flow/layers.tcl flow/trunk_rule.tcl flow/strip_nets.tcl \
+  flow/eco_pin_net.tcl flow/close.sh flow/close_extract.tcl flow/close_edit.tcl flow/close_probe.tcl flow/close_hold.tcl \
+  flow/close_route.tcl $(foreach mode,$(MODES),constraints/$(mode).sdc) constraints/environment.sdc
+STAGE_INPUTS_final = $(FLOW_BUILD)/12_close.odb flow/corners.tcl flow/final.tcl
 $(FLOW_BUILD)/inputs/repair: $(FLOW_BUILD)/8_groute.odb
 $(FLOW_BUILD)/inputs/shift: $(FLOW_BUILD)/8_repair.odb
 $(FLOW_BUILD)/inputs/route: $(FLOW_BUILD)/8_shift.odb
 $(FLOW_BUILD)/inputs/eco: $(FLOW_BUILD)/9_route.odb
 $(FLOW_BUILD)/inputs/fix: $(FLOW_BUILD)/10_eco.odb
-$(FLOW_BUILD)/inputs/final: $(FLOW_BUILD)/11_fix.odb
+$(FLOW_BUILD)/inputs/close: $(FLOW_BUILD)/11_fix.odb
+$(FLOW_BUILD)/inputs/final: $(FLOW_BUILD)/12_close.odb
 
 # REPAIR ON GLOBAL ROUTES
 $(FLOW_BUILD)/8_repair.odb: $(FLOW_BUILD)/inputs/repair $(CORNER_LIBS)
@@ -174,6 +179,10 @@ $(FLOW_BUILD)/10_eco.odb: $(FLOW_BUILD)/inputs/eco $(CORNER_LIBS) $(TT_LIBS)
 
 $(FLOW_BUILD)/11_fix.odb: $(FLOW_BUILD)/inputs/fix $(CORNER_LIBS)
 	FIX_THREADS=$(ROUTE_THREADS) bash flow/route_fix.sh
+
+# CLOSING ECO on the repaired database: few cells, untouched wires kept (flow/close.sh)
+$(FLOW_BUILD)/12_close.odb: $(FLOW_BUILD)/inputs/close $(CORNER_LIBS) $(TT_LIBS)
+	CLOSE_THREADS=$(ROUTE_THREADS) bash flow/close.sh
 
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/inputs/final $(CORNER_LIBS)
 	$(OPENROAD) -log $(FLOW_BUILD)/6_final.log flow/final.tcl
