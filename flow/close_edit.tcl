@@ -29,20 +29,9 @@ proc close_report {tag} {
 }
 close_report before
 
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
+source flow/eco_place.tcl
+set before [placement_state]
 set touched [dict create]
-proc touch_inst {inst} {
-  upvar 1 touched touched
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] 1
-    }
-  }
-}
 
 # 1. SLEW: each pin over the limit less 8%, in every mode (scan_en and test_mode free). The net's driver takes the
 # next drive strength of its kind and flavour; where there is none, a BUFx4f goes in beside the worst load and
@@ -245,39 +234,15 @@ for {set n 0} {$n < $::env(CLOSE_SKEW_SWAPS)} {incr n} {
 close_report "after $skew_swaps launch-clock swaps"
 
 # LEGALIZATION: only new and resized cells move.
-proc footprint {master} {
-  regsub {_(L|R|SL)$} $master {} base
-  return $base
-}
-set locked {}
-foreach inst [$block getInsts] {
+legalize_unlocked [list apply {{before inst} {
   set name [$inst getName]
-  if {[dict exists $before $name] && [footprint [lindex [dict get $before $name] 0]] eq
-      [footprint [[$inst getMaster] getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement
-set moved 0
-set swapped 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  if {[dict exists $before $name]} {
-    set was [dict get $before $name]
-    if {$was eq $now} continue
-    if {[footprint [lindex $was 0]] eq [footprint [lindex $now 0]] && [lrange $was 1 2] eq [lrange $now 1 2]} {
-      incr swapped
-      continue
-    }
-  }
-  incr moved
-  touch_inst $inst
+  expr {[dict exists $before $name] &&
+    [footprint [lindex [dict get $before $name] 0]] eq [footprint [[$inst getMaster] getName]]}
+}} $before]
+lassign [placement_changes $before] swapped changed
+set moved [llength $changed]
+foreach inst $changed {
+  touch_nets $inst touched
 }
 puts "close: $swapped cells changed flavour only; $moved new, resized or moved"
 close_report "after legalization"

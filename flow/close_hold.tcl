@@ -81,18 +81,8 @@ set_dont_use HB2xp67_ASAP7_75t_R
 puts "close_hold: [dict size $worst] endpoints below $margin ps, $inserted delay cells, $kept kept"
 
 # LEGALIZATION: only the new cells move.
-set locked {}
-foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement
+source flow/eco_place.tcl
+legalize_unlocked [list apply {{before inst} {dict exists $before [$inst getName]}} $before]
 puts [format "close_hold: slow setup %.1f ps, %d endpoints below zero" [worst_slack -max] \
   [sta::endpoint_violation_count max]]
 

@@ -33,10 +33,8 @@ puts [format "eco: before, slow setup %.1f ps, %d endpoints below zero" [worst_s
   [sta::endpoint_violation_count max]]
 
 # Every instance's master and place, to find what the edits moved.
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
+source flow/eco_place.tcl
+set before [placement_state]
 
 # REMOVAL
 set names {}
@@ -240,56 +238,17 @@ puts [format "eco: after the threshold swaps, slow setup %.1f ps, %d endpoints b
   [sta::endpoint_violation_count max]]
 
 # LEGALIZATION: only cells whose master changed move.
-set changed {}
-foreach inst [$block getInsts] {
+legalize_unlocked [list apply {{before inst} {
   set name [$inst getName]
-  if {![dict exists $before $name]} {
-    lappend changed $inst
-    continue
-  }
-  if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-  }
-}
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed $inst] < 0} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement
+  expr {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]}
+}} $before]
 
 # WIRES: every net on a removed, new, resized or moved cell loses its wires and is routed again. A change of
-# threshold flavour alone keeps them: the kit's L, R and SL cells share one layout and differ only in implant.
-proc footprint {master} {
-  regsub {_(L|R|SL)$} $master {} base
-  return $base
-}
-set moved 0
-set swapped 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  if {[dict exists $before $name]} {
-    set was [dict get $before $name]
-    if {$was eq $now} continue
-    if {[footprint [lindex $was 0]] eq [footprint [lindex $now 0]] && [lrange $was 1 2] eq [lrange $now 1 2]} {
-      incr swapped
-      continue
-    }
-  }
-  incr moved
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] 1
-    }
-  }
+# threshold flavour alone keeps them (footprint in eco_place.tcl).
+lassign [placement_changes $before] swapped changed
+set moved [llength $changed]
+foreach inst $changed {
+  touch_nets $inst touched
 }
 set stripped 0
 foreach name [dict keys $touched] {

@@ -147,11 +147,11 @@ STAGE_INPUTS_repair = $(FLOW_BUILD)/8_groute.odb flow/corners.tcl flow/layers.tc
 STAGE_INPUTS_shift = $(FLOW_BUILD)/8_repair.odb flow/corners.tcl flow/layers.tcl flow/route_session.tcl flow/hold_cells.tcl flow/shift_repair.tcl flow/trunk_rule.tcl constraints/shift.sdc constraints/environment.sdc
 STAGE_INPUTS_route = $(FLOW_BUILD)/8_shift.odb flow/corners.tcl flow/detail_route.tcl constraints/func.sdc constraints/environment.sdc
 STAGE_INPUTS_eco = $(FLOW_BUILD)/9_route.odb flow/corners.tcl flow/layers.tcl flow/eco.sh flow/trunk_rule.tcl flow/eco_extract.tcl flow/eco_session.tcl flow/eco_probe.tcl flow/eco_loads.tcl \
-  flow/eco_select.py flow/eco.tcl flow/eco_route.tcl flow/eco_pin_net.tcl flow/strip_nets.tcl $(foreach mode,$(MODES),constraints/$(mode).sdc) constraints/environment.sdc
+  flow/eco_select.py flow/eco.tcl flow/eco_place.tcl flow/eco_route.tcl flow/eco_pin_net.tcl flow/strip_nets.tcl $(foreach mode,$(MODES),constraints/$(mode).sdc) constraints/environment.sdc
 STAGE_INPUTS_fix = $(FLOW_BUILD)/10_eco.odb flow/corners.tcl flow/route_fix.tcl flow/route_fix.sh flow/eco_pin_net.tcl flow/strip_nets.tcl
 STAGE_INPUTS_close = $(FLOW_BUILD)/11_fix.odb flow/corners.tcl flow/layers.tcl flow/trunk_rule.tcl flow/strip_nets.tcl \
   flow/eco_pin_net.tcl flow/close.sh flow/close_extract.tcl flow/close_edit.tcl flow/close_probe.tcl flow/close_hold.tcl \
-  flow/close_route.tcl $(foreach mode,$(MODES),constraints/$(mode).sdc) constraints/environment.sdc
+  flow/close_route.tcl flow/eco_place.tcl $(foreach mode,$(MODES),constraints/$(mode).sdc) constraints/environment.sdc
 STAGE_INPUTS_final = $(FLOW_BUILD)/12_close.odb flow/corners.tcl flow/final.tcl
 $(FLOW_BUILD)/inputs/repair: $(FLOW_BUILD)/8_groute.odb
 $(FLOW_BUILD)/inputs/shift: $(FLOW_BUILD)/8_repair.odb
