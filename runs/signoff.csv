@@ -14,11 +14,11 @@ fpk,core_area_um2,42578.3
 fpk,die_area_um2,44416.5
 fpk,excepted_endpoints,464
 fpk,exceptions,25
-fpk,hold_slack_ns,-0.009875
+fpk,hold_slack_ns,0.00634
 fpk,max_delays_ns,10.8889
 fpk,period_ns,0.8889
-fpk,power_mw,136.808
-fpk,setup_slack_ns,-0.121478
+fpk,power_mw,136.96
+fpk,setup_slack_ns,-0.044996
 fpk,synth_cells,80188
 fpk,timed_endpoints,98061
 fpk,wire_length_um,1.28605e+06
