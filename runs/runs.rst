@@ -385,5 +385,16 @@ overflow and DRC come from stages that these runs did not reach yet.
      - 92,792 routed
      - utilization 52.2%, SLVT 15.2%
      - r34-rtl-defects.rst
+   * - r35
+     - d2d998d, r34's routed database (closing ECO of 99e6b00 and 6d592bf, two rounds)
+     - closing ECO to GDS; every sign-off check (at 6d592bf) and the own scripts
+     - -45.0 SS extracted (49 endpoints: 32 transmit CRC and output stage, 17 fabric inputs); TT, FF and shift pass
+     - -0.48 SS extracted
+     - pass at every corner and mode (+6.3 ps at FF)
+     - r34's (0)
+     - 0 after each round's detailed route; sign-off: drc, routing and lvs pass
+     - 92,433 routed
+     - utilization 52.2%, SLVT 15.4%
+     - r35-closing-eco.rst
 
 Other records: r03-ci-rehearsal.rst (the CI run from a clean clone, and each own check failing on a bad input).
