@@ -77,7 +77,7 @@ GDS. The history of every run is in runs/runs.rst.
 
 Closed: the specification (doc/), the protocol models (`make model`), the RTL of every unit (frozen, above), the
 testbench with twelve runs that all pass, the constraints for the three modes, 16 scan chains that shift whole on
-the routed netlist, the flow stages from synthesis to GDS with the hand-off views (`make views`), and on r34's
+the routed netlist, the flow stages from synthesis to GDS with the hand-off views (`make views`), and on r35's
 layout every target marked met in the table.
 
 Open (each sign-off and own-check miss has its row in signoff/pending):
